@@ -980,6 +980,14 @@ shares them between the levels.
 | both levels                    | at most 5.1    | at most 0.7 |
 +--------------------------------+----------------+-------------+
 
+Before the tree is built, the flow times clk with the insertion that the
+tree is built to: the top's registers and SRAMs at the engine's clock tree
+path (the slow model's max_clock_tree_path) and the engine pins at none,
+since the engine's timing model carries its own tree inside its arcs.
+With no latency at either, paths out of the engines carried the engine's
+tree on the launch side only. After the tree, every figure comes from the
+propagated clock.
+
 hclk and tck enter on the south edge and drive only top logic. In shift mode
 every clock runs at 40 ns from its own pin.
 

@@ -91,6 +91,8 @@ STAMP_$(1)_floorplan := $(FLOW_COMMON) flow/lib/floorplan.tcl \
 # A hardened block's abstract counts by its content. Its timing models do
 # not restart the level, whose later stages read them as they stand.
 STAMP_$(1)_floorplan += $$(firstword $$($(1)_VIEWS))
+# The blocks' clock tree path sets the clock latency before the tree.
+STAMP_$(1)_floorplan += $(if $($(1)_VIEWS),build/fdc_engine/views/fdc_engine_latency.txt)
 build/stamps/$(1)_floorplan.md5: | $$($(1)_VIEWS)
 
 build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/stamps/$(1)_floorplan.md5

@@ -9,6 +9,12 @@
 # port, the trunks are padded to one arrival, and the top's tree is delayed
 # at its root until its registers meet the engines' registers.
 source $flow_lib/macro_clock.tcl
+
+# The clock latency that the constraints give clk before the tree is what
+# this file builds, so it is taken off before the tree is measured.
+unset_clock_latency [get_clocks clk]
+unset_clock_latency [get_pins {u_eng_xa/clk u_eng_xb/clk u_eng_ifft/clk u_eng_err/clk}]
+
 set engine_pins [macro_clock_detach {clk}]
 
 clock_tree_synthesis \
@@ -158,14 +164,7 @@ foreach entry $engine_nets {
 # latest registers as max_clock_tree_path. The top's registers are brought
 # to the engine pins' arrival plus that latency, so that paths out of the
 # engines, which bind at placement, see no skew against them.
-set engine_lib [lindex [dict get $block_libs slow] 0]
-set stream [open $engine_lib]
-set text [read $stream]
-close $stream
-if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-        $text -> engine_latency]} {
-    error "clock: no max_clock_tree_path in $engine_lib"
-}
+set engine_latency [block_clock_tree_path]
 
 set tree_loads {}
 foreach iterm [$root getITerms] {

@@ -28,6 +28,15 @@ set_clock_uncertainty -hold  0.050 [get_clocks {clk hclk tck}]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
+} elseif {[info exists ::block_tree_path]} {
+    # Before the tree, the flow gives clk the insertion that the top's tree
+    # is built to (flow/fdc_top/clock.tcl): the top's registers and SRAMs
+    # wait for the engines' own clock tree path, which the engine timing
+    # model adds inside its arcs, so the engine pins take none. Without it,
+    # paths out of the engines carry that path on one side only. Sign-off
+    # and the propagated clock after the tree never read this.
+    set_clock_latency $::block_tree_path [get_clocks clk]
+    set_clock_latency 0.0 [get_pins {u_eng_xa/clk u_eng_xb/clk u_eng_ifft/clk u_eng_err/clk}]
 }
 
 # -----------------------------------------------------------------------------

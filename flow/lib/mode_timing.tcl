@@ -13,6 +13,11 @@ estimate_parasitics -placement
 
 # The flow's own mode leaves the scan enable free and so times shift paths
 # at the functional period. Each sign-off mode is read in its own session.
+# Placement precedes the tree: a level with hardened blocks gives clk their
+# clock tree path there, as its flow does (flow/fdc_top/flow.sdc).
+if {[info commands block_clock_tree_path] ne ""} {
+    set ::block_tree_path [block_clock_tree_path]
+}
 read_constraints $block_dir/$mode.sdc
 
 utl::redirectFileBegin $build_dir/reports/${stage}_$mode.rpt
