@@ -13,6 +13,7 @@ engine_route_1,2026-12-25,96309cb,fdc_engine,signoff,-0.674,-46.730,-0.069,15,20
 engine_route_2,2026-12-25,12d738a,fdc_engine,signoff,-0.317,-5.869,0.016,,0,427190
 top_place_5,2026-12-25,962bb20,fdc_top,place,-2.372,-46.451,-0.402,54444,,
 top_place_6,2026-12-25,96309cb,fdc_top,place,-0.672,-7.947,-0.370,0,,
+top_place_7,2026-12-25,80b7ebd,fdc_top,place,0.050,0.000,-2.775,0,,
 top_route_1,2026-12-25,f004621,fdc_top,signoff,-4.622,-253.300,-0.640,0,0,652464
 engine_eco_8,2026-12-25,8b5320d,fdc_engine,signoff,-0.833,-7.812,0.079,,0,429400
 engine_eco_9,2026-12-25,d1e6065,fdc_engine,signoff,-0.663,-2.433,0.077,,0,429530

@@ -117,3 +117,61 @@ Run 4's trial route was stopped after the placed database had been saved.
 Neither run meets the -0.375 ns placement target. The trial route overflow
 rose from 15,975 to 26,429 with the new RTL, over the south-row engines as
 before.
+
+Top placement: run 7
+====================
+
+Runs 5 and 6 (runs/top_route.rst) placed the top in the derived outline
+and reached -0.672 ns in func, on paths from u_eng_err's out_data across
+the die into the sweep's operand registers. The engine's timing model puts
+the engine's own clock tree path (max_clock_tree_path, 3.327 ns in the
+slow model of engine_eco_10) inside each arc from clk, and the placement
+timed the top's clock as ideal with no latency. Paths out of the engines
+then carried that tree on the launch side only, while the top's tree is
+built to delay its registers by the same amount (flow/fdc_top/clock.tcl).
+
+Run 7 gives clk that insertion before the tree (flow/fdc_top/flow.sdc and
+constraints.sdc, from the engine model's figure): the top's registers and
+SRAMs at 3.327 ns and the engine pins at none. Sign-off and every stage
+after the tree time the propagated clock and do not read it. The same
+placement database of run 6, read again with the engine views of
+engine_eco_10, gave -0.663 ns without the latency and -0.446 ns with it;
+the one path left then ran from the clk reset synchronizer through buf_1
+repeaters into the engines' rst_n, which the placement had not repaired
+because it saw it with 3.3 ns to spare. Run 7 places again with the
+latency in, so that repair sees the same paths::
+
+    == fdc_top 3_place func
+    worst slack max 0.050
+    tns max 0.000
+    worst slack min -2.775
+
+    Startpoint: u_weight_sweep.u_spectrum_delay.bank_select[0]$_DFFE_PN0P_
+    Endpoint: u_weight_sweep.u_update.peak_b[0]$_DFFE_PP_
+       3.327    3.327   clock network delay (ideal)
+      ...
+       0.050   slack (MET)
+
+The table gives both runs, in func at the slow corner with placement
+parasitics, scan flip-flops, clock gates, 5% OCV and the 225 ps
+uncertainty; hold is at the fast corner.
+
+===========================  ===========  ===========
+Figure                       Run 6        Run 7
+===========================  ===========  ===========
+Latency of clk before tree   none         3.327 ns
+WNS, func (ns)               -0.672       +0.050
+TNS, func (ns)               -7.947       0.000
+WNS, mbist (ns)              n/a          +0.050
+WNS, shift (ns)              n/a          +5.924
+Hold, fast (ns)              -0.370       -2.775
+Trial route overflow         0            0
+===========================  ===========  ===========
+
+The hold figure at placement is not a target: the latency is the slow
+model's, so at the fast corner it holds the top's registers 3.3 ns after
+the engine pins where the tree gives them less, and hold is repaired after
+the tree with the propagated clock. The worst setup path is now inside the
+top, from the delay bank select through 22 cells into the update's peak
+registers, with 50 ps to spare at placement; the same path bound the top
+after routing in top_eco_8, where its nets detour around the SRAM rows.

@@ -52,6 +52,13 @@ nets that detour around the engines and SRAM rows. Two local ECO rounds
 after the sign-off run brought setup to -1.663 ns with hold met, in partial
 sign-off runs only, so they are not the top's final stage yet.
 
+Since commit 80b7ebd the top's placement times clk with the insertion that
+its tree is built to (specification, Clock distribution), which met the
+placed setup target (+0.050 ns, top_place_7). The top's stages after
+placement are being run again from that placement; until they are, the
+top's routed figures below come from top_eco_8, which was laid from the
+placement of top_place_6 (commit 5b09ae8).
+
 The table gives each target against the latest measured figure, with the
 run and commit that produced it.
 
@@ -61,7 +68,7 @@ run and commit that produced it.
 | Error spectrum after the last sample | 2,400 cycles | 2,333 (bench_loop_cycles), one sample per 5 cycles | same |
 | Bit-exact output against the model | every symbol | every run of both benches; 12,800 symbols in `make bench-long` | `make test` |
 | Engine placed setup WNS, slow, 5% OCV | -0.375 ns | -0.014 ns (flow mode) | engine_route_2 placement, 2b344d6 |
-| Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | -0.672 ns, open | top_place_6, 96309cb |
+| Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | +0.050 ns | top_place_7, 80b7ebd |
 | Engine setup / hold after routing, all modes and corners | 0 ns | +0.044 ns / +0.081 ns | engine_eco_10, 5b09ae8 |
 | Top setup / hold after routing, all modes and corners | 0 ns | -2.363 ns / -0.138 ns, open | top_eco_8, 5b09ae8 |
 | Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 6.48 ns slow, 3.05 ns fast, open | `make check-flat-timing` on top_eco_8 and engine_eco_10 |
