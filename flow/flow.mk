@@ -36,14 +36,15 @@ fdc_engine_LEFS       := $(KIT_SRAMS)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 fdc_engine_GDS        := $(KIT_SRAMS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
 # Both levels take two ECO rounds, the second on sign-off's extraction of
-# the first. The top's first round repairs on global routes with the second
-# round's script (flow/lib/eco2.tcl gives the reason).
+# the first, and then two local rounds (stages 9_eco and 10_eco) that keep
+# every wire they do not touch. The top's first round repairs on global
+# routes with the second round's script (flow/lib/eco2.tcl gives the reason).
 fdc_engine_ECO1       := eco
 fdc_top_ECO1          := eco2
 
 # Each level's final stage, which its GDS, views, sign-off and checks read
 fdc_engine_FINAL      ?= 10_eco
-fdc_top_FINAL         ?= 8_eco
+fdc_top_FINAL         ?= 10_eco
 
 fdc_top_PARAMS        :=
 fdc_top_BLACKBOXES    := fdc_engine
