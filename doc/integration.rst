@@ -34,9 +34,10 @@ listed below.
 The clk tree inside the macro is specified for an insertion delay of at
 most 5.1 ns from the corner pin to every register and SRAM clock pin, with
 a skew of at most 0.7 ns. The current macro misses both: flat timing gives
-6.48 ns of insertion and 2.96 ns of spread at the slow corner (3.05 and
-1.51 ns at the fast corner), of which the engines' own trees take 3.3 ns
-and the trunks from the corner pin to the engines 2.3 to 2.8 ns. The chip
+6.80 ns of insertion and 3.25 ns of spread at the slow corner (3.27 and
+1.72 ns at the fast corner; make check-flat-timing on top_p7_eco10 and
+engine_eco_10), of which the engines' own trees take 3.3 ns and the trunks
+from the corner pin to the engines 2.4 to 2.8 ns. The chip
 tree should drive the clk pin so that the front end and the decoder see the
 same latency. No clock leaves the macro.
 

@@ -127,24 +127,33 @@ Top netlist given as the engine's      ``module fdc_engine not found``, 4 unlink
 Runs on routed data
 -------------------
 
-The check has run on two pairs of sign-off runs, both ending in FAIL. The
-slow corner in func mode is given below (the fast corner in brackets where
-it decides).
+The check has run on three pairs of sign-off runs, each ending in FAIL.
+The slow corner in func mode is given below (the fast corner in brackets
+where it decides).
 
-==============================  =================  =================
-Figure                          top_route_1 and    top_eco_8 and
-                                engine_route_2     engine_eco_10
-==============================  =================  =================
-Setup WNS (ns)                  -4.622             -2.363
-Hold WNS (ns)                   -0.640             -0.018 (-0.138)
-Across the boundary, setup      -0.512             -0.813
-Across the boundary, hold       -0.032 (fast)      +0.501 (+0.103)
-Insertion max (ns)              8.83               6.48
-Engine clock entry (ns)         3.45 to 3.69       2.33 to 2.79
-Arrival spread (ns)             4.11               2.96
-Skew on timed pairs (ns)        2.20               2.19
-Skew across the boundary (ns)   1.94               0.93
-==============================  =================  =================
+==============================  ===============  ===============  ===============
+Figure                          top_route_1 and  top_eco_8 and    top_p7_eco10 and
+                                engine_route_2   engine_eco_10    engine_eco_10
+==============================  ===============  ===============  ===============
+Setup WNS (ns)                  -4.622           -2.363           -1.428
+Hold WNS (ns)                   -0.640           -0.018 (-0.138)  +0.050 (-0.025)
+Across the boundary, setup      -0.512           -0.813           -0.126
+Across the boundary, hold       -0.032 (fast)    +0.501 (+0.103)  +1.074 (+0.170)
+Insertion max (ns)              8.83             6.48             6.80
+Engine clock entry (ns)         3.45 to 3.69     2.33 to 2.79     2.36 to 2.79
+Arrival spread (ns)             4.11             2.96             3.25
+Skew on timed pairs (ns)        2.20             2.19             2.19
+Skew across the boundary (ns)   1.94             0.93             1.04
+==============================  ===============  ===============  ===============
+
+The third pair is the top laid again from the placement of top_place_7
+(runs/top_eco.rst, section 5), checked at commit e2c27f0. Its one hold
+miss (-0.025 ns at the fast corner, u_sample_in.port_tag[1]) does not
+show in the top's sign-off run, which times the engines by their views.
+It starts at the input port smp_tag[1], whose budget counts from the
+register nearest the mean clock arrival; in the flat run that mean also
+covers the engines' registers, and the reference clock path runs down the
+trunk of u_eng_xa, so the input budget moves against the top's own run.
 
 The second pair follows the top's new clock tree (runs/top_eco.rst). The
 earliest sink is an engine SRAM clock pin, which the engine clocks ahead of

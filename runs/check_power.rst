@@ -367,3 +367,12 @@ run annotated all pins and read_vcd gave no warning. Full load came out at
 77.4%, against at most 15% and 80%, so the check passes. The clock-gate
 share is unchanged at 95.8% (engine 99.9%, top 87.3%).
 
+Final stages of the third pass
+------------------------------
+
+``make check-power`` ran again at commit e2c27f0 on engine 10_eco (run
+engine_eco_10) and top 10_eco (run top_p7_eco10), with the typical SPEFs
+of those sign-off runs. Every run annotated all pins. Full load came out
+at 203.3 mW of standard-cell power, idle at 8.4% of it and single branch
+at 77.4%, so the check passes. The clock-gate share is unchanged at 95.8%
+(engine 99.9%, top 87.3%).

@@ -19,3 +19,6 @@ engine_eco_8,2026-12-25,8b5320d,fdc_engine,signoff,-0.833,-7.812,0.079,,0,429400
 engine_eco_9,2026-12-25,d1e6065,fdc_engine,signoff,-0.663,-2.433,0.077,,0,429530
 engine_eco_10,2026-12-25,5b09ae8,fdc_engine,signoff,0.044,0.000,0.081,,0,429600
 top_eco_8,2026-12-25,5b09ae8,fdc_top,signoff,-2.363,-64.590,-0.138,,,
+top_p7_eco8,2026-12-25,80b7ebd,fdc_top,eco_partial,-2.920,-100.3,-0.004,,,
+top_p7_eco9,2026-12-25,80b7ebd,fdc_top,eco_partial,-2.380,-65.38,0.080,,,
+top_p7_eco10,2026-12-25,e2c27f0,fdc_top,signoff,-1.428,-45.22,0.050,,0,667260

@@ -117,3 +117,74 @@ at the far end of the net. The diodes at the engine pins see slews of up to
 repair commands do not make (a register for the bank select near each of
 its loads, a buffer beside the weak driver) or a change in the RTL that
 cites this record.
+
+5. Second pass from the placement of top_place_7
+------------------------------------------------
+
+Once the top's placement timed clk with the insertion its tree is built to
+(runs/top_placement.rst, run 7, commit 80b7ebd), every later stage of the
+top was run again from that placement with the committed flow and
+unchanged scripts: clock tree, routing, the two ECO rounds and the two
+local rounds, which are now the top's final stages (commit e2c27f0, final
+stage 10_eco). The tree came out as before (trunks padded to 3.35 to
+3.41 ns at the engine pins, 12 delay buffers at the register root), and
+the second ECO round trimmed 29 delay buffers from the tree builder's
+chains. The table gives sign-off's figures on each stage: partial runs of
+slack, clocks and electrical on 8_eco and 9_eco, each with an output
+folder of its own, and the complete run on 10_eco.
+
+========================  ==============  ==============  ==============
+Figure                    8_eco           9_eco           10_eco
+========================  ==============  ==============  ==============
+Run                       top_p7_eco8     top_p7_eco9     top_p7_eco10
+                          (partial)       (partial)       (complete)
+Cells changed, nets       whole reroute   169, 185        28, 53
+routed again
+Setup WNS (ns)            -2.920          -2.380          -1.428
+Failing endpoints         78              73              56
+Setup TNS (ns)            -100.3          -65.4           -45.2
+Hold WNS (ns)             -0.004          +0.080          met
+Slew pins over (slow)     16              29              16
+Load pins over (slow)     8               6               4
+Clock pins over slew      7 (360 ps)      7 (322 ps)      7 (334 ps)
+========================  ==============  ==============  ==============
+
+Against the first pass (top_eco_8 on the placement of run 6: -2.363 ns,
+108 endpoints, hold -0.138 ns, 50 slew and 17 load pins), the final stage
+misses setup by 0.94 ns less on half as many endpoints, meets hold, and
+has a third of the slew misses. The worst paths are the same two kinds:
+the delay bank select through the bank read multiplexer into the update's
+peak registers, and the MBIST comparator into its fail registers. On
+8_eco the first of them ran through the bank select register driving
+266 fF, a buf_1 driving 316 fF (1.67 ns) and a buf_4 driving 491 fF::
+
+    u_weight_sweep.u_spectrum_delay.bank_select[1]$_DFFE_PN0P_/Q  266.4 fF  0.918
+    rebuffer21815/X (sg13g2_buf_1)                                316.4 fF  1.673
+    place15866/X (sg13g2_buf_4)                                   491.5 fF  0.605
+    -2.9203   slack (VIOLATED)
+
+On 9_eco the worst path ran through a fanout buffer that the local round
+had added (a buf_1 whose net came out at 404 fF once routed) and a hold
+delay cell on the same path. The local rounds repair new nets on
+placement estimates, so a buffer that they add can land on a long net;
+the next round then sizes it. The rounds were stopped at 10_eco, as the
+flow defines them, and not run further.
+
+The same run ends OPEN. DRC (0 markers over 862 rules, the engines as
+black boxes checked in their own run, density not checked), LVS,
+antennas, IR drop (0.38% on VSS, 0.32% on VDD), routing, grid, crossings,
+coverage and mutants (26 of 30, 15 of 20 in control) pass. Gate-level
+simulation fails 11 runs on each netlist from random start seed3, all with
+the signature of runs/gatesim_trace.rst. Of the 16 slew pins, 7 are
+antenna diodes, 5 are pins of the weight SRAM, and 4 are the mux selects
+on the tst_mode port net (up to 3.62 ns), which every mode holds constant,
+so that no repair in the flow buffers it. The levels check stays open
+because the engine's run ends OPEN.
+
+The project's own checks on the final netlists (engine 10_eco, top
+10_eco, commit e2c27f0, make signoff-checks): scan shift, four-state,
+netlist BIST, clock-gate share (95.8%), power ratios (idle 8.4%, single
+branch 77.4% of 203.3 mW) and the IR check at the review's places pass;
+flat timing fails as listed in signoff/pending (insertion 6.80 ns, spread
+3.25 ns, setup -1.428 ns, one hold endpoint at -0.025 ns at the fast
+corner that the run with the engine views does not show).
