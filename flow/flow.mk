@@ -35,12 +35,17 @@ fdc_engine_VIEWS      :=
 fdc_engine_LEFS       := $(KIT_SRAMS)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 fdc_engine_GDS        := $(KIT_SRAMS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
-# Both levels take two ECO rounds, the second on sign-off's extraction of
-# the first, and then two local rounds (stages 9_eco and 10_eco) that keep
-# every wire they do not touch. The top's first round repairs on global
-# routes with the second round's script (flow/lib/eco2.tcl gives the reason).
-fdc_engine_ECO1       := eco
+# The top takes two ECO rounds, the second on sign-off's extraction of the
+# first, and then two local rounds (stages 9_eco and 10_eco) that keep every
+# wire they do not touch. Its first round repairs on global routes with the
+# second round's script (flow/lib/eco2.tcl gives the reason). The engine
+# takes four local rounds: its full reroute after the first round had 357
+# violations left after 13 iterations and 2 h 30 min (engine_clk_1), where a
+# local round took about 10 minutes.
+fdc_engine_ECO1       := eco_local
+fdc_engine_ECO2       := eco_local
 fdc_top_ECO1          := eco2
+fdc_top_ECO2          := eco2
 
 # Each level's final stage, which its GDS, views, sign-off and checks read
 fdc_engine_FINAL      ?= 10_eco
@@ -130,8 +135,8 @@ STAMP_$(1)_final := flow/lib/final.tcl
 build/$(1)/6_final.odb: build/$(1)/5_route.odb build/stamps/$(1)_final.md5
 	$$(call flow_openroad,$(1),final,6_final)
 
-STAMP_$(1)_eco := flow/lib/$($(1)_ECO1).tcl flow/$(1)/$($(1)_ECO1).tcl \
-        $(if $(filter eco2,$($(1)_ECO1)),flow/lib/clock_pull.tcl flow/lib/eco_finish.tcl)
+STAMP_$(1)_eco := flow/lib/$($(1)_ECO1).tcl $(wildcard flow/$(1)/$($(1)_ECO1).tcl) \
+        flow/lib/clock_pull.tcl flow/lib/eco_finish.tcl
 
 # The ECO works on sign-off's extraction of the final stage.
 build/signoff/$(1).pre_eco/parasitics/slow_1p08V_125C.spef: build/$(1)/6_final.odb
@@ -145,7 +150,8 @@ build/$(1)/7_eco.odb: build/$(1)/6_final.odb build/signoff/$(1).pre_eco/parasiti
         build/stamps/$(1)_eco.md5
 	$$(call flow_openroad,$(1),$($(1)_ECO1),7_eco,$(ROUTE_THREADS))
 
-STAMP_$(1)_eco2 := flow/lib/eco2.tcl flow/lib/eco_finish.tcl flow/lib/clock_pull.tcl flow/$(1)/eco2.tcl
+STAMP_$(1)_eco2 := flow/lib/$($(1)_ECO2).tcl flow/lib/eco_finish.tcl flow/lib/clock_pull.tcl \
+        $(wildcard flow/$(1)/$($(1)_ECO2).tcl)
 
 # Stage 8 works on sign-off's extraction of stage 7.
 build/signoff/$(1).eco/parasitics/slow_1p08V_125C.spef: build/$(1)/7_eco.odb
@@ -157,7 +163,7 @@ build/$(1)/8_eco.odb: export FDC_ECO_SOURCE = extraction
 build/$(1)/8_eco.odb: export FDC_ECO_SPEF = build/signoff/$(1).eco/parasitics
 build/$(1)/8_eco.odb: build/$(1)/7_eco.odb build/signoff/$(1).eco/parasitics/slow_1p08V_125C.spef \
         build/stamps/$(1)_eco2.md5
-	$$(call flow_openroad,$(1),eco2,8_eco,$(ROUTE_THREADS))
+	$$(call flow_openroad,$(1),$($(1)_ECO2),8_eco,$(ROUTE_THREADS))
 
 # Stages 9 and 10 keep every wire that their edits do not touch.
 STAMP_$(1)_eco3 := flow/lib/eco_local.tcl flow/lib/eco_finish.tcl
@@ -254,10 +260,18 @@ $(foreach level,$(FLOW_BLOCKS),$(eval $(call flow_level,$(level))))
 ENGINE_VIEW_STAGE ?= $(fdc_engine_FINAL)
 STAMP_fdc_engine_views := flow/lib/views.tcl flow/lib/antenna_lef.tcl flow/fdc_engine/constraints.sdc flow/fdc_engine/flow.sdc
 
-build/fdc_engine/views/fdc_engine.lef: build/fdc_engine/$(ENGINE_VIEW_STAGE).odb build/stamps/fdc_engine_views.md5
+# Routed stages are modelled on sign-off's extraction of each corner.
+ENGINE_VIEW_SPEF := build/signoff/fdc_engine.views.$(ENGINE_VIEW_STAGE)/parasitics
+$(ENGINE_VIEW_SPEF)/slow_1p08V_125C.spef: build/fdc_engine/$(ENGINE_VIEW_STAGE).odb
+	$(SIGNOFF) run signoff/fdc_engine.toml -D stage=$(ENGINE_VIEW_STAGE) --only parasitics \
+	    --out build/signoff/fdc_engine.views.$(ENGINE_VIEW_STAGE)
+
+build/fdc_engine/views/fdc_engine.lef: build/fdc_engine/$(ENGINE_VIEW_STAGE).odb build/stamps/fdc_engine_views.md5 \
+        $(if $(filter 6_final %_eco,$(ENGINE_VIEW_STAGE)),$(ENGINE_VIEW_SPEF)/slow_1p08V_125C.spef)
 	@mkdir -p build/fdc_engine/views
 	for corner in slow fast typ; do \
 	    FDC_BLOCK=fdc_engine FDC_BUILD=build/fdc_engine FDC_CORNER=$$corner FDC_STAGE=$(ENGINE_VIEW_STAGE) \
+	    FDC_VIEW_SPEF=$(ENGINE_VIEW_SPEF) \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	        flow/lib/views.tcl > build/fdc_engine/logs/views_$$corner.log 2>&1 \
 	        || { tail -n 20 build/fdc_engine/logs/views_$$corner.log; exit 1; }; \

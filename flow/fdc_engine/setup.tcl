@@ -37,3 +37,8 @@ set scan_chains  {
 # -----------------------------------------------------------------------------
 
 set place_density 0.60
+
+# Setup is repaired again on global-route parasitics before detailed
+# routing: with the tree built, paths into the clock gates' enables and the
+# reset's recovery arcs were the ones that routing lost (engine_clk_1).
+set route_repair_setup 1

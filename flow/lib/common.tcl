@@ -42,8 +42,42 @@ proc read_libraries {} {
     }
 }
 
-proc set_parasitics {} {
-    source $::kit_platform/setRC.tcl
+# The platform's layer figures, scaled up to what sign-off's slow-corner
+# extraction gives. On the engine's 6_final stage of run engine_clk_1,
+# placement estimates at the platform's figures read a worst setup slack of
+# -0.488 ns (total -4.15 ns) where sign-off's extraction read -2.278 ns
+# (total -124.8 ns); scaled by 1.3 they read -1.567 ns (-103.9 ns) and by
+# 1.6, -2.659 ns (-370.3 ns). Repair before routing therefore saw almost
+# none of the paths that failed after it (runs/closure_runs.rst, run
+# rc_corr_1). Global routes follow the nets' detours, and on the top they
+# came within 1.2 times of the extraction on nets over 50 fF and 1.0 over
+# all nets (runs/top_eco.rst), so estimates on global routes take 1.2.
+# Vias keep the platform's figures.
+set rc_scale        1.4
+set rc_scale_global 1.2
+
+proc set_parasitics {{scale ""}} {
+    if {$scale eq ""} {
+        set scale $::rc_scale
+    }
+    set stream [open $::kit_platform/setRC.tcl]
+    set text [read $stream]
+    close $stream
+    set scaled 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(set_layer_rc -layer \S+|set_wire_rc -\S+) -resistance (\S+) -capacitance (\S+)\s*$} \
+                $line -> head r c]} {
+            {*}$head -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}]
+            incr scaled
+        } elseif {[regexp {^\s*set_layer_rc } $line]} {
+            eval $line
+        } elseif {[regexp {^\s*[^#\s]} $line]} {
+            error "set_parasitics: unparsed line in setRC.tcl: $line"
+        }
+    }
+    if {$scaled != 7} {
+        error "set_parasitics: $scaled layer and wire figures scaled, 7 expected"
+    }
 }
 
 # -----------------------------------------------------------------------------

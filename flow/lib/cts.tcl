@@ -33,6 +33,12 @@ read_constraints $block_sdc
 
 # The tree stage moves cells, so slews and loads are repaired again first.
 repair_design
+size_up_reset_trees sg13g2_buf_8
+repair_timing -setup -skip_last_gasp
+remove_rebuffer_chains 5
+# The chains' removal gave back what the repair had gained (the engine went
+# from -0.696 to -1.248 ns, engine_clk_2), so setup is repaired once more
+# without them, and chains that this second repair strings are removed too.
 repair_timing -setup -skip_last_gasp
 remove_rebuffer_chains 5
 repair_timing -hold -hold_margin 0.03

@@ -5,8 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # The top takes this round twice, first on global routes straight from its
-# final stage (7_eco) and then on sign-off's extraction of that (8_eco). The
-# engine takes it once, as its second round (8_eco).
+# final stage (7_eco) and then on sign-off's extraction of that (8_eco).
 set eco_from  $::env(FDC_ECO_FROM)
 set eco_stage $::env(FDC_ECO_STAGE)
 read_db $build_dir/$eco_from.odb
@@ -16,9 +15,9 @@ set ::clock_tree_built 1
 read_constraints $block_dir/func.sdc
 set_dont_use $kit_dont_use
 
-# The engine repairs on sign-off's extraction of the stage that it starts
-# from. Placement estimates go in first and the extraction over them, so
-# that nets which the repairs create or change get an estimate, while every
+# On sign-off's extraction of the stage that the round starts from,
+# placement estimates go in first and the extraction over them, so that
+# nets which the repairs create or change get an estimate, while every
 # other net keeps the extraction. With the extraction alone such nets had
 # no wire at all (EST-0027), and new buffers came out of routing with loads
 # up to 290 fF. Edits made straight in the database leave the estimator
@@ -62,6 +61,7 @@ source $flow_lib/groute.tcl
 
 if {$eco_source eq "global_route"} {
     global_route -allow_congestion
+    set_parasitics $rc_scale_global
     estimate_parasitics -global_routing
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3

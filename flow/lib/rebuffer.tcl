@@ -47,3 +47,56 @@ proc remove_rebuffer_chains {min_length} {
     }
     puts "rebuffer: [llength $names] cells removed from chains of $min_length or more"
 }
+
+# -----------------------------------------------------------------------------
+# Reset trees
+# -----------------------------------------------------------------------------
+
+# repair_design builds each reset's fanout tree from the smallest buffer,
+# and the chains of buf_1 that result took 2.6 ns from the engine's rst_n
+# port to its registers' reset pins (recovery -0.73 ns at 6_final of
+# engine_clk_1) and 5.5 ns from the top's reset register (recovery
+# -0.645 ns, top_clk_1). Every buffer whose output reaches a register's
+# reset pin, directly or through other buffers, is sized up to $master.
+proc size_up_reset_trees {master} {
+    set block [ord::get_db_block]
+    set new_master [[ord::get_db] findMaster $master]
+    if {$new_master eq "NULL"} {
+        error "size_up_reset_trees: no cell $master"
+    }
+    set size [regsub {^.*_} $master ""]
+    set pending {}
+    foreach inst [$block getInsts] {
+        set pin [$inst findITerm RESET_B]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            lappend pending [$pin getNet]
+        }
+    }
+    set seen [dict create]
+    set sized 0
+    set buffers 0
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {![regexp {^sg13g2_buf_([0-9]+)$} [[$driver getMaster] getName] -> driver_size]} continue
+            incr buffers
+            if {$driver_size < $size} {
+                $driver swapMaster $new_master
+                incr sized
+            }
+            set input [[$driver findITerm A] getNet]
+            if {$input ne "NULL"} {
+                lappend pending $input
+            }
+        }
+    }
+    if {$buffers == 0} {
+        error "size_up_reset_trees: no buffer drives a reset pin"
+    }
+    puts "reset trees: $sized of $buffers buffers sized up to $master"
+}

@@ -36,6 +36,7 @@ source $flow_lib/groute.tcl
 global_route -guide_file $build_dir/5_route.guide -congestion_iterations 30 -verbose \
     -allow_congestion -congestion_report_file $build_dir/reports/5_route_congestion.rpt
 
+set_parasitics $rc_scale_global
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -50,6 +51,10 @@ report_worst_slack -min -digits 3
 if {[info exists route_repair_setup] && $route_repair_setup} {
     global_route -start_incremental
     repair_timing -setup -skip_last_gasp -setup_margin 0.1
+    # The repair removes buffers as one of its moves, and a register on the
+    # top's MBIST compare came out of routing driving 597 fF unbuffered
+    # (top_clk_1), so slews and loads are repaired after it.
+    repair_design
     adopt_group_buffers
     detailed_placement
     global_route -end_incremental -allow_congestion

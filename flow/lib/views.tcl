@@ -26,8 +26,17 @@ set fdc_views 1
 set ::clock_tree_built $routed
 read_constraints $block_sdc
 
+# A routed stage is read with sign-off's extraction at this corner. The
+# flow's own extraction has one corner only, and at the slow corner it read
+# 2.4 ns more slack than sign-off's, which left the engine's model
+# optimistic against flat timing.
 if {$routed} {
-    read_spef $build_dir/$stage.spef
+    set spef_name [dict create slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C]
+    set spef [file join $::env(FDC_VIEW_SPEF) [dict get $spef_name $corner].spef]
+    if {![file exists $spef]} {
+        error "views: no sign-off extraction $spef"
+    }
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
