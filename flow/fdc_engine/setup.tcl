@@ -38,7 +38,8 @@ set scan_chains  {
 
 set place_density 0.60
 
-# Setup is repaired again on global-route parasitics before detailed
-# routing: with the tree built, paths into the clock gates' enables and the
-# reset's recovery arcs were the ones that routing lost (engine_clk_1).
-set route_repair_setup 1
+# Setup is not repaired on global routes here. The engine's global routes
+# keep about 75 overflows in gcells of no capacity at the pin column's
+# mouth, which the detailed router clears, and with them the repair's
+# incremental global routing stopped (GRT-0232, engine_clk_2).
+set route_repair_setup 0

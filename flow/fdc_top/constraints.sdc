@@ -171,14 +171,15 @@ set control_budget [expr {$fdc_mode eq "flow" ? 2.0 : 10.0}]
 set_input_delay {*}$clk_ref -max $control_budget $test_controls
 set_input_delay {*}$clk_ref -min 0.0             $test_controls
 
-# In the flow mode the test controls' budget counts from the mean clk
-# arrival, 6.7 ns into the tree, and the crossing's max_delay into hclk and
-# tck registers ignores only the capture's latency. Those 2,058 endpoints
-# then read up to -4.5 ns at the tree stage (top_clk_1) and held repair on
-# them alone. No sign-off mode times these ports, which every mode holds
-# constant, so the flow mode leaves them out of the crossing.
+# Every sign-off mode holds the test controls constant, so none times
+# them. In the flow mode their budget counted from the mean clk arrival,
+# 6.7 ns into the tree: the crossing's max_delay into hclk and tck registers
+# (2,058 endpoints, up to -4.5 ns at the tree stage of top_clk_1) and the
+# engines' scan_en pins (-6.26 ns at placement, top_trial_2) then held the
+# repair on them alone. The flow mode leaves them untimed too, and their
+# nets keep the slew and load repair.
 if {$fdc_mode eq "flow"} {
-    set_false_path -from $test_controls -to [get_clocks {hclk tck}]
+    set_false_path -from $test_controls
 }
 
 # -----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # =============================================================================
-# pins.tcl    Test mode tree and SRAM pin buffers
+# pins.tcl    Test mode tree, SRAM and engine pin buffers
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -77,6 +77,59 @@ foreach inst [$block getInsts] {
     }
 }
 puts "pins: $buffered SRAM pins buffered"
+
+# -----------------------------------------------------------------------------
+# Engine pin buffers
+# -----------------------------------------------------------------------------
+
+# An engine output drove 262 fF of wire to the sequencer with 1.3 ns of slew
+# (ctl_busy, 5.3 ns from the engine's clock pin, top_trial_2), and the long
+# nets into the north engines ended on their antenna diodes at up to
+# 3.73 ns (top_p7_eco10). Every engine pin whose net reaches more than
+# 150 um gets a buffer just outside the engine's edge at the pin, so that
+# the engine drives, and the diode sits on, a short net.
+set engine_buffered 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fdc_engine"} continue
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getBTerms]]} continue
+        # The clock pins hang on the trunk that clock.tcl builds
+        if {[[$iterm getMTerm] getName] eq "clk"} continue
+        lassign [pin_centre $iterm] pin_x pin_y
+        set reach 0
+        foreach other [$net getITerms] {
+            if {$other eq $iterm} continue
+            lassign [pin_centre $other] x y
+            set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+        }
+        if {$reach < $output_reach * $dbu} continue
+
+        set gaps [list \
+            south [expr {$pin_y - [$outline yMin]}] north [expr {[$outline yMax] - $pin_y}] \
+            west  [expr {$pin_x - [$outline xMin]}] east  [expr {[$outline xMax] - $pin_x}]]
+        switch [lindex [lsort -integer -stride 2 -index 1 $gaps] 0] {
+            south { set location [list $pin_x [expr {[$outline yMin] - 8 * $dbu}]] }
+            north { set location [list $pin_x [expr {[$outline yMax] + 4 * $dbu}]] }
+            west  { set location [list [expr {[$outline xMin] - 12 * $dbu}] $pin_y] }
+            east  { set location [list [expr {[$outline xMax] + 4 * $dbu}] $pin_y] }
+        }
+        set location [lmap value $location {expr {$value / double($dbu)}}]
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set net_name [sta::find_net [$net getName]]
+        if {[$iterm isInputSignal]} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $pin -location $location \
+                -buffer_name engine_pin_buf_$engine_buffered -net_name engine_pin_net_$engine_buffered
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -location $location \
+                -buffer_name engine_pin_buf_$engine_buffered -net_name engine_pin_net_$engine_buffered
+        }
+        incr engine_buffered
+    }
+}
+puts "pins: $engine_buffered engine pins buffered"
 
 detailed_placement
 estimate_parasitics -placement

@@ -198,3 +198,123 @@ proc trim_delay_chains {clock min_run} {
     }
     puts "clock trim: $trimmed delay buffers dropped"
 }
+
+# -----------------------------------------------------------------------------
+# Macro clock lead
+# -----------------------------------------------------------------------------
+
+# The tree builder balances the macro tree against the deepest gated
+# register branches with runs of delay buffers, and the top's SRAMs came
+# out 1.7 ns after the registers that capture their read data (top_trial_2,
+# weight bank to weight_word -1.099 ns). A read path gains what the SRAM's
+# clock leads, and its address and data inputs had ns to spare. Delay
+# buffers above the given clock pins whose sinks are all such pins are
+# bypassed, nearest the pins first, until each pin leads the mean register
+# arrival by $lead ns or no such buffer is left.
+proc pull_macro_clocks {pins lead} {
+    set block [ord::get_db_block]
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e10} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    set target [expr {$total / $count - $lead}]
+    set names [dict create]
+    foreach pin $pins {
+        dict set names $pin 1
+    }
+    set bypassed 0
+    foreach pin $pins {
+        lassign [split $pin /] inst_name mterm
+        set iterm [[$block findInst $inst_name] findITerm $mterm]
+        set net [$iterm getNet]
+        while {[clock_arrival $pin] > $target} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} break
+            set input [[$driver findITerm A] getNet]
+            set only_macros [string match delaybuf_* [$driver getName]]
+            foreach sink [clock_sinks_below $net] {
+                if {![dict exists $names $sink]} {
+                    set only_macros 0
+                }
+            }
+            # Other buffers are passed on the way up
+            if {!$only_macros} {
+                set net $input
+                continue
+            }
+            set loads {}
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    lappend loads $other
+                }
+            }
+            foreach load $loads {
+                $load disconnect
+                $load connect $input
+            }
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net $input
+            incr bypassed
+        }
+        # Still late: the pin moves to a buffer of its own, beside the
+        # macro, on the latest net up its clock path that arrives early
+        # enough. Every net up to the clock port or the first clock gate
+        # qualifies, since the path's gate, if any, stays above.
+        if {[clock_arrival $pin] > $target} {
+            set tap ""
+            set tap_arrival -1.0
+            set up [$iterm getNet]
+            while 1 {
+                set driver ""
+                foreach other [$up getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+                if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} break
+                set up [[$driver findITerm A] getNet]
+                set arrival [clock_arrival "[$driver getName]/A"]
+                if {$arrival <= $target - $::macro_tap_delay && $arrival > $tap_arrival} {
+                    set tap $up
+                    set tap_arrival $arrival
+                }
+                if {[llength [$up getBTerms]]} break
+            }
+            if {$tap ne ""} {
+                set inst [$block findInst $inst_name]
+                set name "macro_clk_tap_$::macro_taps"
+                incr ::macro_taps
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+                set output [odb::dbNet_create $block "${name}_net"]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $tap
+                [$buffer findITerm X] connect $output
+                set old_net [$iterm getNet]
+                foreach other [$old_net getITerms] {
+                    if {[$other getInst] eq $inst} {
+                        $other disconnect
+                        $other connect $output
+                    }
+                }
+                set box [$iterm getBBox]
+                $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] \
+                    [expr {[[$inst getBBox] yMin] - 8 * [$block getDbUnitsPerMicron]}]
+                $buffer setPlacementStatus PLACED
+            }
+        }
+        puts [format "macro clock: %s at %.3f ns, target %.3f ns" $pin [clock_arrival $pin] $target]
+    }
+    puts "macro clock: $bypassed delay buffers bypassed, $::macro_taps pins moved to taps"
+}
+set macro_tap_delay 0.25
+set macro_taps 0
