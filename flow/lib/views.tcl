@@ -20,10 +20,11 @@ set_parasitics
 # The flow mode leaves the scan enable free, so the model has arcs on every
 # pin, and the views mode drops every driver.
 # Routed stages come with their extraction, earlier ones with placement
-# estimates and ideal clocks.
+# estimates, and stages with a tree with its propagated clock, so that the
+# top can start from the engine's tree stage.
 set routed [regexp {^(6_final|([789]|10)_eco)$} $stage]
 set fdc_views 1
-set ::clock_tree_built $routed
+set ::clock_tree_built [expr {$routed || [regexp {^(4_cts|5_route)$} $stage]}]
 read_constraints $block_sdc
 
 # A routed stage is read with sign-off's extraction at this corner. The
@@ -49,7 +50,14 @@ write_timing_model -library_name fdc_engine_$corner -cell_name $block $views/${b
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$block.abstract.lef
-    source $flow_lib/antenna_lef.tcl
+    # Antenna areas come from the routed wires, so an abstract of an
+    # unrouted stage carries none and serves only to start the top early.
+    if {$routed} {
+        source $flow_lib/antenna_lef.tcl
+    } else {
+        file rename -force $views/$block.abstract.lef $views/$block.lef
+        puts "views: $stage is not routed, so $views/$block.lef carries no antenna areas"
+    }
     write_verilog $views/$block.v
     write_sdc -no_timestamp $views/$block.sdc
 
