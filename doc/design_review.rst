@@ -13,7 +13,8 @@ failing case. Seven findings (DR-1 to DR-7) came from the first review and
 three (R2-1 to R2-3) from a second review of the corrected plan. Every
 finding is fixed in the specification. Nine more (C-1 to C-9) came from the
 first full pass of the layout and its sign-off runs, and are fixed in the
-RTL, the flow or the own checks. The status column gives the result
+RTL, the flow or the own checks, and one (C-10) from comparing the flow's
+estimates with sign-off's extraction during closure. The status column gives the result
 of the test or run named in the row, from make test for the bench runs and
 from the first full pass of the layout for DR-3 and DR-7 (runs
 engine_route_2 and top_route_1), or says that it has not been run.
@@ -245,8 +246,28 @@ The findings are listed below.
 |      | tree was built to a latency.     |          | places and its bank clock pins   |                                        | (flat_clk_1),      |
 |      |                                  |          | stay inside the tree's balance.  |                                        | engine sinks       |
 |      |                                  |          | The top's trunk runs along the   |                                        | within 5.71 ns.    |
-|      |                                  |          | band's north edge and up the     |                                        |                    |
-|      |                                  |          | central channel on wide wires.   |                                        |                    |
+|      |                                  |          | band's north edge and up the     |                                        | Attempt 2 (runs/cl |
+|      |                                  |          | central channel on wide wires.   |                                        | osure_2.rst):      |
+|      |                                  |          |                                  |                                        | engine gate        |
+|      |                                  |          |                                  |                                        | drivers, SRAM      |
+|      |                                  |          |                                  |                                        | clocks 1.0 ns      |
+|      |                                  |          |                                  |                                        | ahead of the top's |
+|      |                                  |          |                                  |                                        | registers; the     |
+|      |                                  |          |                                  |                                        | engine's tree      |
+|      |                                  |          |                                  |                                        | stage keeps a 4.05 |
+|      |                                  |          |                                  |                                        | ns mean arrival    |
+|      |                                  |          |                                  |                                        | and 4.14 ns to its |
+|      |                                  |          |                                  |                                        | latest register,   |
+|      |                                  |          |                                  |                                        | and the top's      |
+|      |                                  |          |                                  |                                        | registers stand at |
+|      |                                  |          |                                  |                                        | 7.2 ns on          |
+|      |                                  |          |                                  |                                        | estimates          |
+|      |                                  |          |                                  |                                        | (top_clk_2), so    |
+|      |                                  |          |                                  |                                        | insertion stays    |
+|      |                                  |          |                                  |                                        | open; flat timing  |
+|      |                                  |          |                                  |                                        | not run, since no  |
+|      |                                  |          |                                  |                                        | routed engine      |
+|      |                                  |          |                                  |                                        | exists.            |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | C-4  | The routed top missed setup by   | major    | The delay bank capture registers | Top bench (12 runs, loop 2,333 and     | bench passing.     |
 |      | 1.428 ns on 56 endpoints: the    |          | are cleared at each sweep start, | block 640 cycles), coverage, mutants   | Timing open: the   |
@@ -258,7 +279,18 @@ The findings are listed below.
 |      | register to all four SRAMs.      |          | low bits. The top's route stage  |                                        | any ECO round,     |
 |      | Placement estimates read nets    |          | repairs setup on global-route    |                                        | from an unbuffered |
 |      | that detour around the engines   |          | parasitics before detailed       |                                        | 597 fF MBIST net). |
-|      | 1.3 to 1.4 times short.          |          | routing.                         |                                        |                    |
+|      | 1.3 to 1.4 times short.          |          | routing.                         |                                        | top_clk_2          |
+|      |                                  |          |                                  |                                        | (851281a, engine   |
+|      |                                  |          |                                  |                                        | views of the       |
+|      |                                  |          |                                  |                                        | unrouted engine):  |
+|      |                                  |          |                                  |                                        | setup -0.382 ns at |
+|      |                                  |          |                                  |                                        | 6_final and +0.245 |
+|      |                                  |          |                                  |                                        | ns after the first |
+|      |                                  |          |                                  |                                        | ECO round, partial |
+|      |                                  |          |                                  |                                        | sign-off; hold     |
+|      |                                  |          |                                  |                                        | -0.167 ns at the   |
+|      |                                  |          |                                  |                                        | smp_tag ports,     |
+|      |                                  |          |                                  |                                        | open.              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | C-5  | The top broke slew and load      | minor    | The top's clock stage repairs    | Sign-off's electrical and clocks       | open. At 6_final   |
 |      | limits: the tst_mode net at 3.62 |          | the tst_mode net once with its   | checks on the top's final stage.       | of top_clk_1 the   |
@@ -270,7 +302,19 @@ The findings are listed below.
 |      | 0.967 ns and 139.6 fF, a hold    |          | 0.2 ns at their driver. The ECO  |                                        | pins remain before |
 |      | buffer at 311.8 fF and seven     |          | rounds repair loads and slews    |                                        | the ECO rounds,    |
 |      | clock pins at 334 ps against 150 |          | again after hold repair.         |                                        | which were not     |
-|      | ps.                              |          |                                  |                                        | run.               |
+|      | ps.                              |          |                                  |                                        | run. top_clk_2: 46 |
+|      |                                  |          |                                  |                                        | slew and 17 load   |
+|      |                                  |          |                                  |                                        | pins over at       |
+|      |                                  |          |                                  |                                        | 6_final, 20 and 5  |
+|      |                                  |          |                                  |                                        | after the first    |
+|      |                                  |          |                                  |                                        | ECO round (worst   |
+|      |                                  |          |                                  |                                        | the MBIST          |
+|      |                                  |          |                                  |                                        | read_stage1 net,   |
+|      |                                  |          |                                  |                                        | 411 fF); clock pin |
+|      |                                  |          |                                  |                                        | slew 147 ps,       |
+|      |                                  |          |                                  |                                        | passing; port skew |
+|      |                                  |          |                                  |                                        | 0.648 ns against   |
+|      |                                  |          |                                  |                                        | 0.5 ns, open.      |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | C-6  | The engine's abstract carried no | minor    | The engine's view step writes    | check_antennas on the top's final DEF  | passing on the     |
 |      | antenna figures, so the top's    |          | ANTENNAGATEAREA and              | with the old and the new abstract (85  | top's final DEF of |
@@ -312,4 +356,17 @@ The findings are listed below.
 |      | RTL is frozen, and the           |          | The shared tail of both rounds   | with the scripts before and after the  | gave a             |
 |      | route-and-finish code of the two |          | is flow/lib/eco_finish.tcl.      | fold.                                  | byte-identical     |
 |      | ECO rounds was duplicated.       |          |                                  |                                        | 9_eco database.    |
++------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
+| C-10 | The engine read -0.115 ns at its | major    | Estimates scaled by 1.4 on       | rc_corr_1 (the same 6_final timed on   | top: passing its   |
+|      | tree stage and -2.278 ns at      |          | placement and 1.2 on global      | estimates at 1.0, 1.3 and 1.6 and on   | first ECO round's  |
+|      | sign-off after routing, and the  |          | routes (flow/lib/common.tcl);    | the extraction); each level laid out   | setup (top_clk_2   |
+|      | top -1.69 ns at placement and    |          | engine views written from        | again and judged at its tree stage,    | 7_eco, +0.245 ns,  |
+|      | -5.271 ns after routing: the     |          | sign-off's extraction at each    | global routes and a partial sign-off.  | partial). Engine:  |
+|      | flow's estimates, on the         |          | corner; reset trees sized up;    |                                        | open, its detailed |
+|      | platform's layer figures, read   |          | engine gate drivers; top SRAM    |                                        | routing did not    |
+|      | 1.3 to 1.6 times short of        |          | clock lead and engine pin        |                                        | converge           |
+|      | sign-off's extraction            |          | buffers; the flow mode leaves    |                                        | (engine_clk_2      |
+|      | (rc_corr_1), so repair before    |          | the test controls untimed.       |                                        | stopped at 267     |
+|      | routing saw almost none of the   |          |                                  |                                        | violations).       |
+|      | failing paths.                   |          |                                  |                                        |                    |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+

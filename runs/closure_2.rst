@@ -97,3 +97,116 @@ flow changes; no database of it is kept for the design.
   clock pins 1.0 ns ahead of the mean register arrival (delay buffers
   bypassed, then a tap of their own; 5.45 to 5.66 ns against a mean of
   6.80 ns on the trial's tree, flow/lib/clock_pull.tcl).
+
+4. Engine layout (run engine_clk_2)
+-----------------------------------
+
+The engine was laid out from synthesis on commit 7cdd98d (synthesis,
+floorplan and placement as in f75d6ac; the tree stage is version c above).
+Its global routes kept 76 overflows, all at x < 150 um and y = 100 to
+200 um, the mouth of the pin column west of bank 2, where engine_clk_1 had
+71. The stage took 45 s of global routing and then detailed routing at
+eight threads, which converged far more slowly than in engine_clk_1 (there
+872 violations after the fourth iteration and 214 after the fifth):
+
+.. code-block:: text
+
+   iteration   1      2      3     4     5     6     7     8     9    10   11   12   13   14
+   violations  22335  13049  12695 3559  2439  2035  1779  1548  1205  1135 680  647  440  365
+
+Iterations took 5 to 25 minutes each, and from the eleventh on each stayed
+for over ten minutes in one part of the die. The shorts and spacing
+violations lay mostly on Metal2 (702 shorts and 341 spacing after the
+seventh iteration). No DRC report is written before the router ends, so
+where the last violations lay was not seen. The run was stopped during
+the seventeenth iteration, 3 h 20 min into the stage, with 267 violations
+left after the sixteenth, so the engine has no routed stage on the
+closure design; build/fdc_engine holds its tree stage (4_cts) and older
+routed stages of engine_clk_1.
+
+A count of cell area by 40 um bins on the tree stage's database puts the
+band between the bank rows (y = 200 to 280 um) at 105 to 114% of each
+bin's area (cells counted in the bin of their origin), against a global
+utilization of 76% (72% after placement). The band holds every register
+and gate of the datapath beside the pin column, and the repairs of the
+scaled estimates (200 buffers and 142 resized at the tree stage, 392 hold
+buffers) filled what room engine_clk_1 had left. Not tried: a lower
+scale for the engine's placement estimates, a smaller hold margin, or
+room for the band taken from the outline's spare area.
+
+5. Top layout on the engine's tree-stage views (run top_clk_2)
+--------------------------------------------------------------
+
+The top was laid out from its floorplan on commit 851281a, with the
+engine's views written from the engine's tree stage (4_cts of
+engine_clk_2: propagated clock on scaled placement estimates, latency to
+the latest register 4.137 ns, no antenna areas in the abstract). Floorplan
+to detailed routing took 25 minutes.
+
+- Tree stage: WNS -1.300 ns, TNS -20.9 ns; engine pins padded to 3.55 to
+  3.58 ns, the top's registers brought from 5.58 to 7.20 ns (target
+  7.70 ns, 21 delay buffers at the root), the four SRAMs at 5.87 to
+  6.02 ns against a target of 6.20 ns (19 delay buffers bypassed, four
+  taps), 325 SRAM and 406 engine pins buffered.
+- Global routes: no overflow; -2.537 ns before the setup repair on them,
+  -0.187 ns after it, -0.287 ns after the load repair that now follows it.
+- Detailed routing: 0 violations.
+- Partial sign-off of 6_final (parasitics, slack, clocks, electrical;
+  run top_clk_2_p6), before any ECO round:
+
+.. code-block:: text
+
+   setup  func/mbist slow  -0.382 ns, 10 of 8,190 endpoints, -2.34 ns in all
+          (captured[0][77] of the spectrum delay to right_b[0][50])
+   hold   func/shift/mbist -0.178 ns slow, -0.135 ns fast (37 endpoints),
+          smp_tag[2] to u_sample_in.port_tag[2]; output hold -0.058 ns
+          on sym_i[12] at the fast corner (14 of 84 outputs)
+   slew   46 pins over at the slow corner, worst u_mbist.read_stage1 D
+          4.531 ns against 2.507 ns; SRAM data inputs up to 0.633 ns
+          against 0.476 ns at the typical corner
+   load   17 pins over at the slow corner, worst dly_mem_wdata[37] at
+          427 fF against 300 fF
+   clocks port skew 0.619 ns against 0.5 ns (37 of 90 port registers,
+          u_slicer.sym_i[4] at 5.697 ns against a mean of 6.316 ns);
+          the other 31 clock items pass
+
+Against top_clk_1's 6_final (setup -5.271 ns, recovery -0.645 ns, hold
+-0.742 ns, 290 slew and 82 load pins over) every class is smaller, and
+recovery passes. These figures rest on the engine's tree-stage views, not
+on views of a routed engine.
+
+The flow's clock estimates on the scaled figures read the top's trunk
+1.0 to 1.2 ns longer than the flow's extraction of the routed trial
+(engine pins at 3.17 to 3.22 ns against 1.99 to 2.24 ns) and the top's
+registers 1.03 ns later (6.81 against 5.78 ns), so the two errors largely
+cancel in the balance between the engines' pins and the top's registers,
+but the trunk's wide wires are read at the width of a default wire.
+
+6. Top's first ECO round (top_clk_2, stage 7_eco)
+-------------------------------------------------
+
+The round (flow/lib/eco2.tcl on global routes, 37 min 40 s at six
+threads) repaired setup to +0.027 ns and hold to -0.143 ns on its global
+routes, put in 45 diodes and 203 jumpers, and routed to 0 violations
+after three antenna rounds. Partial sign-off of 7_eco (parasitics, slack,
+clocks, electrical, antenna; run top_clk_2_p7):
+
+.. code-block:: text
+
+   setup   met in every mode and corner, +0.245 ns
+   hold    -0.167 ns slow, -0.137 ns fast (6 and 26 of 8,054 endpoints),
+           all from smp_tag ports into u_sample_in.port_tag
+   slew    20 pins over at the slow corner, worst _75018_/GATE 3.597 ns
+   load    5 pins over, worst u_mbist.read_stage1 Q 411.3 fF (300 fF)
+   clocks  clock pin slew 146.97 ps (150 ps), passing; port skew
+           0.648 ns against 0.5 ns at the slow corner (37 of 90 port
+           registers), 0.446 and 0.337 ns at the typical and fast corners
+   antenna passing
+
+The hold misses and the port skew have one cause: the clk port registers
+are clocked from 5.70 ns to 6.35 ns and later, while the port budgets
+count from their mean, and the tree stage balances the top's registers to
+the engines' latency without holding its port registers together. The
+worst load is again an MBIST stage register (read_stage1, 411.3 fF; in
+top_clk_1 it was odd_stage2 at 597 fF). Why the repairs left it was not
+traced.

@@ -36,3 +36,13 @@ h3_top,2026-12-25,18d1ee2,fdc_top,function,,,,,,
 engine_clk_1,2026-12-25,e826b4d,fdc_engine,signoff_partial,-2.278,-117.1,-0.034,,,
 engine_clk_1,2026-12-25,e826b4d,fdc_engine,eco_stopped,,,,,,
 top_gatesim_clk1,2026-12-25,e826b4d,fdc_top,gatesim,,,,,,
+rc_corr_1,2026-12-25,e826b4d,fdc_engine,estimate_compare,-2.278,-124.770,,,,
+engine_clk_2,2026-12-25,f75d6ac,fdc_engine,place,-0.004,-0.004,-0.465,,,797469
+engine_clk_2,2026-12-25,f75d6ac,fdc_engine,cts,-0.842,-22.466,0.030,,,837843
+engine_clk_2,2026-12-25,7cdd98d,fdc_engine,route_stopped,,,,76,267,
+top_trial_2,2026-12-25,7cdd98d,fdc_top,cts,-1.573,-19.873,-0.062,,,5483841
+top_trial_2,2026-12-25,7cdd98d,fdc_top,route_flow_extraction,-1.099,-45.425,,0,0,
+top_clk_2,2026-12-25,851281a,fdc_top,place,-1.961,-9.268,-5.345,,,5383906
+top_clk_2,2026-12-25,851281a,fdc_top,cts,-1.300,-20.933,0.030,,,5476904
+top_clk_2,2026-12-25,851281a,fdc_top,signoff_partial_6_final,-0.382,-2.34,-0.178,0,0,
+top_clk_2,2026-12-25,851281a,fdc_top,signoff_partial_7_eco,0.245,0,-0.167,,0,

@@ -22,52 +22,44 @@ carry the engines' pins and clock trunks.
 The design is **not signed off**. Both levels have been taken through clock
 tree, routing, ECO rounds and GDS, and the sign-off command has run complete
 on both, in func, shift and mbist at the slow, typical and fast corners.
-Since then the closure work has changed the RTL of both levels and the clock
-structure of both, and neither level has been laid out to its final stage
-on the changed design yet. The figures in the table therefore come from two
-sets of runs, and each row names its own.
+Since then the closure work has changed the RTL of both levels and the flow
+and clock structure of both, and neither level has been laid out to its
+final stage on the changed design. The figures in the table therefore come
+from several sets of runs, and each row names its own.
 
 The last complete runs are engine_eco_10 (engine, stage 10_eco, commit
 5b09ae8) and top_p7_eco10 (top, stage 10_eco, commit e2c27f0). The engine
 passed every check but its mutant bar, which now passes (27 of 30) with a
-project model of the bank SRAM that can stick one read bit, so that
-sign-off's bench can fail a bank (run h1_model). The top ended OPEN with
-setup -1.428 ns, slew and load misses, clock pin slew and gate-level
-simulation open, and DRC, LVS, antennas, IR and crossings
-passing.
+project model of the bank SRAM that can stick one read bit (run h1_model).
+The top ended OPEN with setup -1.428 ns, slew and load misses, clock pin
+slew and gate-level simulation open, and DRC, LVS, antennas, IR and
+crossings passing.
 
-The closure changes, each in doc/design_review.rst (C-1 to C-9):
+The closure changes of the RTL and the first clock attempt are rows C-1 to
+C-9 of doc/design_review.rst and runs/clock_structure.rst. The second
+closure attempt (runs/closure_2.rst, commits f75d6ac to 851281a) changed
+the flow after a comparison showed that placement estimates read 1.4 times
+short of sign-off's extraction (row C-10): estimates are scaled to
+sign-off's extraction, the engine's three clock gates drive through a
+buffer beside them, reset trees are sized up, the top's SRAMs are clocked
+1.0 ns ahead of its registers, every far engine pin gets a buffer at the
+pin, and the flow mode leaves the test controls untimed as every sign-off
+mode does. Where that left the two levels at the landing:
 
-- The engine's clock gates stay open while rst_n is low, so registers
-  behind them are cleared from any start state (gate-level misses traced in
-  runs/gatesim_trace.rst). The engine bench, coverage, crossings and mutants
-  pass on it, and sign-off's top gate-level runs pass from every start on
-  the synthesized and 6_final netlists (run top_gatesim_clk1).
-- The engine takes clk at the middle of its south edge, with its bank clock
-  pins inside the tree's balance, and the top drives the four engines from
-  one trunk on wide wires (runs/clock_structure.rst). This first attempt
-  still misses both clock targets: flat timing of both 6_final stages gives
-  7.67 ns of insertion and 2.61 ns of spread (run flat_clk_1), with every
-  engine sink within 5.71 ns and the top's own tree running later.
-- The top reads its delay banks without the bank select and compares MBIST
-  words by their own bits, with the bench figures unchanged (loop 2,333 and
-  block 640 cycles).
-- The top's flow repairs tst_mode with its constant lifted, buffers far
-  SRAM pins, mends slow clock pins (117 ps at 6_final, was 334 ps) and
-  repairs setup on global routes before detailed routing.
-- The engine's abstract carries antenna areas for every pin, the flat
-  timing check takes sign-off's port reference (its hold miss is gone), and
-  new own checks cover TopMetal2 spacing and SRAM enables on all 20 SRAMs.
-- `make views` builds both levels' hand-off views from the final stage that
-  sign-off judged.
+- The engine (engine_clk_2) reached its tree stage at -0.842 ns on the
+  scaled estimates (reset recovery now passing), but its detailed routing
+  did not converge: 267 violations were left after 16 iterations and
+  3 h 20 min, and the run was stopped. Its band between the banks is
+  placed at full density, and no routed engine exists on the closure
+  design.
+- The top (top_clk_2) was laid out on the engine's tree-stage views. Its
+  first ECO round (7_eco) meets setup in every mode (+0.245 ns) and passes
+  antennas; hold misses by 0.167 ns at the smp_tag input ports, 20 pins
+  break their slew limit and 5 their load limit, and the clock check fails
+  on port skew (0.648 ns against 0.5 ns). TOP_ECO8_NOTE These are partial
+  sign-off runs, and they rest on views of an unrouted engine.
 
-The top on the new RTL was routed to 6_final only, before its ECO rounds,
-and misses setup by 5.271 ns there (runs/top_closure_1.rst). The engine on
-the new RTL (engine_clk_1) was routed to 6_final, and its first ECO round
-was stopped unfinished (357 routing violations left after 2 h 30 min); a
-partial sign-off of its 6_final gives setup -2.278 ns on clock gating
-checks and passes its clock checks. Open
-items, each with its cause, are listed in `signoff/pending`.
+Open items, each with its cause, are listed in `signoff/pending`.
 
 The table gives each target against the latest measured figure, with the
 run and commit that produced it.
@@ -77,11 +69,11 @@ run and commit that produced it.
 | Throughput, one block per branch | 640 cycles | 640 (bench_block_cycles) | sign-off bench in engine_eco_10 (5b09ae8) and top_p7_eco10 (e2c27f0); h3_top (18d1ee2) |
 | Error spectrum after the last sample | 2,400 cycles | 2,333 (bench_loop_cycles), one sample per 5 cycles | same |
 | Bit-exact output against the model | every symbol | every run of both benches; 12,800 symbols in `make bench-long` | `make test` at 50a8c7e (32 passed); h3_top (18d1ee2) |
-| Engine placed setup WNS, slow, 5% OCV | -0.375 ns | -0.014 ns (flow mode) | engine_route_2 placement (2b344d6); engine_clk_1 placement +0.079 ns (e826b4d) |
-| Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | +0.050 ns | top_place_7 (80b7ebd); top_clk_1 placement -1.690 ns on the engines' rst_n pins (4d22849) |
-| Engine setup / hold after routing, all modes and corners | 0 ns | +0.044 ns / +0.081 ns | engine_eco_10 (5b09ae8); engine_clk_1 partial sign-off of 6_final, -2.278 / -0.034 ns (e826b4d) |
-| Top setup / hold after routing, all modes and corners | 0 ns | -1.428 ns / +0.050 ns, setup open; on the closure RTL -5.271 / -0.742 ns at 6_final before any ECO round | top_p7_eco10 (e2c27f0); top_clk_1 (4d22849) |
-| Clock pin slew, typical corner | 150 ps | 334 ps on 7 pins, open; 117 ps at 6_final on the closure flow | top_p7_eco10 (e2c27f0); top_clk_1 (4d22849) |
+| Engine placed setup WNS, slow, 5% OCV | -0.375 ns | -0.014 ns (flow mode) | engine_route_2 placement (2b344d6); engine_clk_1 placement +0.079 ns (e826b4d); engine_clk_2 placement -0.004 ns on estimates scaled to sign-off's extraction (f75d6ac) |
+| Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | +0.050 ns | top_place_7 (80b7ebd); top_clk_1 placement -1.690 ns on the engines' rst_n pins (4d22849); top_clk_2 placement -1.961 ns on scaled estimates and the engine's tree-stage views (851281a) |
+| Engine setup / hold after routing, all modes and corners | 0 ns | +0.044 ns / +0.081 ns | engine_eco_10 (5b09ae8); engine_clk_1 partial sign-off of 6_final, -2.278 / -0.034 ns (e826b4d); engine_clk_2 (7cdd98d): detailed routing stopped unfinished, no routed engine on the closure design |
+| Top setup / hold after routing, all modes and corners | 0 ns | -1.428 ns / +0.050 ns, setup open; on the closure RTL -5.271 / -0.742 ns at 6_final of top_clk_1; +0.245 / -0.167 ns after the first ECO round of top_clk_2 (partial sign-off, engine views of the unrouted engine), hold open | top_p7_eco10 (e2c27f0); top_clk_1 (4d22849); top_clk_2 7_eco (851281a) |
+| Clock pin slew, typical corner | 150 ps | 334 ps on 7 pins, open; 117 ps at 6_final on the closure flow; 147 ps after the first ECO round of top_clk_2 | top_p7_eco10 (e2c27f0); top_clk_1 (4d22849); top_clk_2 7_eco (851281a) |
 | Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 6.80 ns slow, open; 7.67 ns with the clock redesign (engine sinks within 5.71 ns), open | `make check-flat-timing` on top_p7_eco10 (e2c27f0) and engine_eco_10 (5b09ae8); flat_clk_1 on both 6_final stages (4d22849) |
 | Skew across the hierarchy (flat) | 0.7 ns | 3.25 ns arrival spread, 2.19 ns on timed pairs (slow), open; 2.61 ns and 1.96 ns with the clock redesign, open; flat hold met with sign-off's port reference (+0.071 ns) | same; hold with sign-off's reference: check on top_p7_eco10 and engine_eco_10 (50a8c7e) |
 | Static IR drop, engine share at full load | 0.6% | 0.08% | engine_eco_10 (5b09ae8) |
