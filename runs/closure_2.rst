@@ -130,9 +130,13 @@ bin's area (cells counted in the bin of their origin), against a global
 utilization of 76% (72% after placement). The band holds every register
 and gate of the datapath beside the pin column, and the repairs of the
 scaled estimates (200 buffers and 142 resized at the tree stage, 392 hold
-buffers) filled what room engine_clk_1 had left. Not tried: a lower
-scale for the engine's placement estimates, a smaller hold margin, or
-room for the band taken from the outline's spare area.
+buffers) filled what room engine_clk_1 had left; the same count on a
+probe with the placement scale at 1.2 (engine_rc12_probe, floorplan to
+tree stage in a scratch folder, 74% utilization, 300 hold buffers, mean
+clock arrival 3.36 ns) gives the same band bins at 109 to 114%, so this
+count does not tell the two apart, and the cause of the slow convergence
+stays undiagnosed. Not tried: detailed routing of that probe, a smaller
+hold margin, or room for the band taken from the outline's spare area.
 
 5. Top layout on the engine's tree-stage views (run top_clk_2)
 --------------------------------------------------------------
@@ -210,3 +214,47 @@ the engines' latency without holding its port registers together. The
 worst load is again an MBIST stage register (read_stage1, 411.3 fF; in
 top_clk_1 it was odd_stage2 at 597 fF). Why the repairs left it was not
 traced.
+
+7. Top's second ECO round (top_clk_2, stage 8_eco)
+--------------------------------------------------
+
+The round (flow/lib/eco2.tcl on sign-off's extraction of 7_eco, 36 min at
+six threads with three antenna rounds, the last with 3 nets) routed to 0
+violations. Partial sign-off of 8_eco (the same checks, run
+top_clk_2_p8):
+
+.. code-block:: text
+
+   setup   +0.226 ns, met in every mode and corner
+   hold    +0.030 ns, met in every mode and corner
+   slew    2 pins over at the slow corner, u_sram_weight A_DIN[47] at
+           0.6004 ns and A_DIN[13] at 0.5958 ns against 0.5952 ns
+   load    2 pins over, dly_mem_en[0] at 363.3 fF and place23291 at
+           315.6 fF against 300 fF
+   clocks  port skew 0.551 ns against 0.5 ns (35 of 90 port registers);
+           clock pin slew 163.4 ps against 150 ps at the typical corner
+           on 4 of 3,611 pins; the other 27 clock items pass
+   antenna passing
+
+Not run on it: DRC, LVS, IR, power, the function and logic checks, the
+local rounds 9_eco and 10_eco, and make check-flat-timing. The layout
+picture is runs/img/fdc_top_8_eco.png. Every figure rests on the engine's
+tree-stage views, so it holds only as far as the routed engine's timing
+model will agree with them.
+
+8. State at the landing and next runs
+-------------------------------------
+
+build/fdc_engine holds engine_clk_2 up to its tree stage and stale routed
+stages of engine_clk_1; its views are those of the tree stage.
+build/fdc_top holds top_clk_2 up to 8_eco and stale 9_eco and 10_eco of
+top_p7_eco10. make rebuilds each stale stage from its inputs.
+
+Next runs, in order: (1) the engine's detailed routing, after finding
+where it stalls (a route with the DRC report written at a fixed iteration,
+or the placement scale at 1.2, whose tree stage is ready in a scratch
+folder only); (2) the engine's local ECO rounds and a whole sign-off run,
+then its views from 10_eco; (3) the top on those views through 10_eco,
+with its port registers held to their mean arrival at the tree stage, and
+a whole sign-off run; (4) make check-flat-timing, and the release run of
+issue 11.

@@ -10,12 +10,14 @@ levels: the transform engine `fdc_engine`, hardened once and placed four
 times, and the top level `fdc_top` with the weight sweep, slicer, sequencer,
 AHB-Lite registers, test access port, memory BIST and four single-port SRAMs.
 
-![Routed top level](runs/img/fdc_top_10_eco.png)
+![Routed top level](runs/img/fdc_top_8_eco.png)
 
-The picture shows the routed top level at its final stage (10_eco of run
-top_p7_eco10, commit e2c27f0): the four engines in the north, the band with
-the top logic and its four SRAMs in the south, and the side margins that
-carry the engines' pins and clock trunks.
+The picture shows the routed top level at its latest stage (8_eco of run
+top_clk_2, commit 851281a, the engines drawn as their abstracts): the four
+engines in the north, the band with the top logic and its four SRAMs in
+the south, and the side margins that carry the engines' pins and clock
+trunks. The last complete run's final stage is in
+runs/img/fdc_top_10_eco.png (top_p7_eco10, commit e2c27f0).
 
 ## Status
 
@@ -52,12 +54,17 @@ mode does. Where that left the two levels at the landing:
   3 h 20 min, and the run was stopped. Its band between the banks is
   placed at full density, and no routed engine exists on the closure
   design.
-- The top (top_clk_2) was laid out on the engine's tree-stage views. Its
-  first ECO round (7_eco) meets setup in every mode (+0.245 ns) and passes
-  antennas; hold misses by 0.167 ns at the smp_tag input ports, 20 pins
-  break their slew limit and 5 their load limit, and the clock check fails
-  on port skew (0.648 ns against 0.5 ns). TOP_ECO8_NOTE These are partial
-  sign-off runs, and they rest on views of an unrouted engine.
+- The top (top_clk_2) was laid out on the engine's tree-stage views. After
+  its second ECO round (8_eco) it meets setup (+0.226 ns) and hold
+  (+0.030 ns) in every mode and corner and passes antennas; 2 SRAM data
+  pins break their slew limit by up to 5 ps and 2 outputs their load
+  limit (363.3 fF against 300 fF), and the clock check fails on port skew
+  (0.551 ns against 0.5 ns) and on 4 clock pins at 163 ps against 150 ps.
+  After its first round (7_eco) setup was met and hold missed by 0.167 ns.
+  These are partial sign-off runs (parasitics, slack, clocks, electrical,
+  antennas); DRC, LVS, IR, power and the function checks were not run on
+  them, its local rounds 9_eco and 10_eco were not run, and every figure
+  rests on views of an unrouted engine.
 
 Open items, each with its cause, are listed in `signoff/pending`.
 
@@ -72,8 +79,8 @@ run and commit that produced it.
 | Engine placed setup WNS, slow, 5% OCV | -0.375 ns | -0.014 ns (flow mode) | engine_route_2 placement (2b344d6); engine_clk_1 placement +0.079 ns (e826b4d); engine_clk_2 placement -0.004 ns on estimates scaled to sign-off's extraction (f75d6ac) |
 | Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | +0.050 ns | top_place_7 (80b7ebd); top_clk_1 placement -1.690 ns on the engines' rst_n pins (4d22849); top_clk_2 placement -1.961 ns on scaled estimates and the engine's tree-stage views (851281a) |
 | Engine setup / hold after routing, all modes and corners | 0 ns | +0.044 ns / +0.081 ns | engine_eco_10 (5b09ae8); engine_clk_1 partial sign-off of 6_final, -2.278 / -0.034 ns (e826b4d); engine_clk_2 (7cdd98d): detailed routing stopped unfinished, no routed engine on the closure design |
-| Top setup / hold after routing, all modes and corners | 0 ns | -1.428 ns / +0.050 ns, setup open; on the closure RTL -5.271 / -0.742 ns at 6_final of top_clk_1; +0.245 / -0.167 ns after the first ECO round of top_clk_2 (partial sign-off, engine views of the unrouted engine), hold open | top_p7_eco10 (e2c27f0); top_clk_1 (4d22849); top_clk_2 7_eco (851281a) |
-| Clock pin slew, typical corner | 150 ps | 334 ps on 7 pins, open; 117 ps at 6_final on the closure flow; 147 ps after the first ECO round of top_clk_2 | top_p7_eco10 (e2c27f0); top_clk_1 (4d22849); top_clk_2 7_eco (851281a) |
+| Top setup / hold after routing, all modes and corners | 0 ns | -1.428 ns / +0.050 ns, setup open; on the closure RTL -5.271 / -0.742 ns at 6_final of top_clk_1; +0.245 / -0.167 ns after the first ECO round of top_clk_2 and +0.226 / +0.030 ns after its second (partial sign-off, engine views of the unrouted engine) | top_p7_eco10 (e2c27f0); top_clk_1 (4d22849); top_clk_2 7_eco and 8_eco (851281a) |
+| Clock pin slew, typical corner | 150 ps | 334 ps on 7 pins, open; 117 ps at 6_final on the closure flow; 147 ps after the first ECO round of top_clk_2, 163 ps on 4 pins after its second, open | top_p7_eco10 (e2c27f0); top_clk_1 (4d22849); top_clk_2 7_eco and 8_eco (851281a) |
 | Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 6.80 ns slow, open; 7.67 ns with the clock redesign (engine sinks within 5.71 ns), open | `make check-flat-timing` on top_p7_eco10 (e2c27f0) and engine_eco_10 (5b09ae8); flat_clk_1 on both 6_final stages (4d22849) |
 | Skew across the hierarchy (flat) | 0.7 ns | 3.25 ns arrival spread, 2.19 ns on timed pairs (slow), open; 2.61 ns and 1.96 ns with the clock redesign, open; flat hold met with sign-off's port reference (+0.071 ns) | same; hold with sign-off's reference: check on top_p7_eco10 and engine_eco_10 (50a8c7e) |
 | Static IR drop, engine share at full load | 0.6% | 0.08% | engine_eco_10 (5b09ae8) |
