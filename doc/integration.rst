@@ -140,8 +140,13 @@ timing model is written in an OpenROAD session of its own for one corner,
 without input driving cells, so that no corner carries another's
 clock-to-output. Each mode's SDC is written by OpenSTA from the final
 database, so it needs no helper script of the sign-off tool. The top's
-views read the engine through its hand-off views. The files are listed
-below (NAME is fdc_engine or fdc_top).
+views read the engine through its hand-off views. The engine views that
+the top's own flow reads (make fdc_engine-views) are written the same way,
+from sign-off's extraction of each corner; with ENGINE_VIEW_STAGE=4_cts
+they come from the engine's tree stage, with its propagated clock on
+placement estimates and no antenna areas, so that the top can start before
+the engine is routed (run top_clk_2). The files are listed below (NAME is
+fdc_engine or fdc_top).
 
 +-----------+----------------------------------+-------------------------------------------+
 | View      | File                             | Content                                   |
