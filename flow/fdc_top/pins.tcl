@@ -37,6 +37,27 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Largest distance from a pin to any other pin on its net, in database units
+proc pin_reach {iterm} {
+    lassign [pin_centre $iterm] pin_x pin_y
+    set reach 0
+    foreach other [[$iterm getNet] getITerms] {
+        if {$other eq $iterm} continue
+        lassign [pin_centre $other] x y
+        set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    return $reach
+}
+
+# A buffer at location (um) in front of an input pin, or after an output
+# pin, named PREFIX_buf_N on the net PREFIX_net_N
+proc buffer_pin {iterm pin location cell prefix index} {
+    set net_name [sta::find_net [[$iterm getNet] getName]]
+    set loads [expr {[$iterm isInputSignal] ? [list -load_pins $pin] : {}}]
+    insert_buffer -buffer_cell $cell -net $net_name {*}$loads -location $location \
+        -buffer_name ${prefix}_buf_$index -net_name ${prefix}_net_$index
+}
+
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} continue
     set outline [$inst getBBox]
@@ -49,14 +70,8 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal]} {
             set slew [get_property $pin slew_max]
             if {$slew eq "" || $slew < $input_slew * $sram_slew_limit} continue
-        } else {
-            set reach 0
-            foreach other [$net getITerms] {
-                if {$other eq $iterm} continue
-                lassign [pin_centre $other] x y
-                set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
-            }
-            if {$reach < $output_reach * $dbu} continue
+        } elseif {[pin_reach $iterm] < $output_reach * $dbu} {
+            continue
         }
 
         if {$pin_y - [$outline yMin] < [$outline yMax] - $pin_y} {
@@ -65,14 +80,7 @@ foreach inst [$block getInsts] {
             set y [expr {([$outline yMax] + 4 * $dbu) / double($dbu)}]
         }
         set location [list [expr {$pin_x / double($dbu)}] $y]
-        set net_name [sta::find_net [$net getName]]
-        if {[$iterm isInputSignal]} {
-            insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $pin -location $location \
-                -buffer_name sram_pin_buf_$buffered -net_name sram_pin_net_$buffered
-        } else {
-            insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -location $location \
-                -buffer_name sram_pin_buf_$buffered -net_name sram_pin_net_$buffered
-        }
+        buffer_pin $iterm $pin $location sg13g2_buf_4 sram_pin $buffered
         incr buffered
     }
 }
@@ -98,14 +106,8 @@ foreach inst [$block getInsts] {
         if {[llength [$net getBTerms]]} continue
         # The clock pins hang on the trunk that clock.tcl builds
         if {[[$iterm getMTerm] getName] eq "clk"} continue
+        if {[pin_reach $iterm] < $output_reach * $dbu} continue
         lassign [pin_centre $iterm] pin_x pin_y
-        set reach 0
-        foreach other [$net getITerms] {
-            if {$other eq $iterm} continue
-            lassign [pin_centre $other] x y
-            set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
-        }
-        if {$reach < $output_reach * $dbu} continue
 
         set gaps [list \
             south [expr {$pin_y - [$outline yMin]}] north [expr {[$outline yMax] - $pin_y}] \
@@ -118,14 +120,8 @@ foreach inst [$block getInsts] {
         }
         set location [lmap value $location {expr {$value / double($dbu)}}]
         set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        set net_name [sta::find_net [$net getName]]
-        if {[$iterm isInputSignal]} {
-            insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $pin -location $location \
-                -buffer_name engine_pin_buf_$engine_buffered -net_name engine_pin_net_$engine_buffered
-        } else {
-            insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -location $location \
-                -buffer_name engine_pin_buf_$engine_buffered -net_name engine_pin_net_$engine_buffered
-        }
+        set cell [expr {[$iterm isInputSignal] ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+        buffer_pin $iterm $pin $location $cell engine_pin $engine_buffered
         incr engine_buffered
     }
 }

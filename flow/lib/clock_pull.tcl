@@ -8,6 +8,16 @@
 # apart from the other port registers' mean arrival. The chain's first
 # buffers are dropped, so that the branch arrives at the mean of every
 # register clock pin.
+# The instance that drives a net, or "" for a port or an undriven net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 proc clock_arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -30,12 +40,7 @@ proc clock_pull {registers} {
     set net [[$sink findITerm CLK] getNet]
     set chain {}
     while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} break
         set input [[$driver findITerm A] getNet]
         set chain [linsert $chain 0 $driver]
@@ -130,12 +135,7 @@ proc trim_delay_chains {clock min_run} {
     foreach inst [$block getInsts] {
         if {![string match delaybuf_* [$inst getName]]} continue
         set input [[$inst findITerm A] getNet]
-        set driver ""
-        foreach iterm [$input getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [net_driver $input]
         if {$driver ne "" && [string match delaybuf_* [$driver getName]] \
                 && [llength [$input getITerms]] == 2} continue
         set run [list $inst]
@@ -232,12 +232,7 @@ proc pull_macro_clocks {pins lead} {
         set iterm [[$block findInst $inst_name] findITerm $mterm]
         set net [$iterm getNet]
         while {[clock_arrival $pin] > $target} {
-            set driver ""
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} {
-                    set driver [$other getInst]
-                }
-            }
+            set driver [net_driver $net]
             if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} break
             set input [[$driver findITerm A] getNet]
             set only_macros [string match delaybuf_* [$driver getName]]
@@ -275,12 +270,7 @@ proc pull_macro_clocks {pins lead} {
             set tap_arrival -1.0
             set up [$iterm getNet]
             while 1 {
-                set driver ""
-                foreach other [$up getITerms] {
-                    if {[$other isOutputSignal]} {
-                        set driver [$other getInst]
-                    }
-                }
+                set driver [net_driver $up]
                 if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} break
                 set up [[$driver findITerm A] getNet]
                 set arrival [clock_arrival "[$driver getName]/A"]
