@@ -18,6 +18,20 @@ proc net_driver {net} {
     return ""
 }
 
+# Mean slow-corner arrival over the register clock pins that all_registers
+# gives for ARGS (for example -clock clk), and the number of pins timed
+proc mean_register_arrival {args} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers {*}$args -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e10} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [list [expr {$total / $count}] $count]
+}
+
 proc clock_arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -25,15 +39,7 @@ proc clock_arrival {pin} {
 proc clock_pull {registers} {
     set block [ord::get_db_block]
 
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival > 1e10} continue
-        set total [expr {$total + $arrival}]
-        incr count
-    }
-    set target [expr {$total / $count}]
+    lassign [mean_register_arrival] target count
 
     # Buffers between the clock port and the branch
     set sink [$block findInst [lindex $registers 0]]
@@ -119,15 +125,7 @@ proc clock_sinks_below {net} {
 proc trim_delay_chains {clock min_run} {
     set block [ord::get_db_block]
 
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival > 1e10} continue
-        set total [expr {$total + $arrival}]
-        incr count
-    }
-    set target [expr {$total / $count}]
+    set target [lindex [mean_register_arrival -clock $clock] 0]
 
     # Heads of runs: a delay buffer whose driver is not a single-fanout
     # delay buffer
@@ -213,15 +211,7 @@ proc trim_delay_chains {clock min_run} {
 # arrival by $lead ns or no such buffer is left.
 proc pull_macro_clocks {pins lead} {
     set block [ord::get_db_block]
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival > 1e10} continue
-        set total [expr {$total + $arrival}]
-        incr count
-    }
-    set target [expr {$total / $count - $lead}]
+    set target [expr {[lindex [mean_register_arrival] 0] - $lead}]
     set names [dict create]
     foreach pin $pins {
         dict set names $pin 1
