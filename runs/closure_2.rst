@@ -242,12 +242,27 @@ picture is runs/img/fdc_top_8_eco.png. Every figure rests on the engine's
 tree-stage views, so it holds only as far as the routed engine's timing
 model will agree with them.
 
-8. State at the landing and next runs
+8. Top's first local round (top_clk_2, stage 9_eco)
+---------------------------------------------------
+
+The round (flow/lib/eco_local.tcl, 8 min at twelve threads) sized up two
+buffers in front of SRAM data pins, changed 29 cells and routed the 31
+nets on them again to 0 violations. Partial sign-off of 9_eco (run
+top_clk_2_p9): setup +0.228 ns and hold +0.083 ns, met everywhere; one
+slew pin (u_sram_weight A_DIN[47] at 0.6019 ns) and one load pin
+(place23291 at 329.7 fF) over; port skew 0.551 ns and four clock pins at
+163.4 ps as before; antennas pass. The parasitics check fails: three
+clock trunk nets (clk_trunk_u_eng_xb_20_net, clk_trunk_u_eng_xa_13_net,
+clk_trunk_band_4_net) have no or partial parasitics, which may be an open
+left by rerouting a trunk net with its wide rule. Not traced. 8_eco stays
+the top's stage of record, and 10_eco was not run.
+
+9. State at the landing and next runs
 -------------------------------------
 
 build/fdc_engine holds engine_clk_2 up to its tree stage and stale routed
 stages of engine_clk_1; its views are those of the tree stage.
-build/fdc_top holds top_clk_2 up to 8_eco and stale 9_eco and 10_eco of
+build/fdc_top holds top_clk_2 up to 9_eco and a stale 10_eco of
 top_p7_eco10. make rebuilds each stale stage from its inputs.
 
 Next runs, in order: (1) the engine's detailed routing, after finding
@@ -255,6 +270,7 @@ where it stalls (a route with the DRC report written at a fixed iteration,
 or the placement scale at 1.2, whose tree stage is ready in a scratch
 folder only); (2) the engine's local ECO rounds and a whole sign-off run,
 then its views from 10_eco; (3) the top on those views through 10_eco,
-with its port registers held to their mean arrival at the tree stage, and
-a whole sign-off run; (4) make check-flat-timing, and the release run of
+with its port registers held to their mean arrival at the tree stage, the
+trunk nets' parasitics after a local round traced, and a whole sign-off
+run; (4) make check-flat-timing, and the release run of
 issue 11.

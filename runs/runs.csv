@@ -48,3 +48,4 @@ top_clk_2,2026-12-25,851281a,fdc_top,signoff_partial_6_final,-0.382,-2.34,-0.178
 top_clk_2,2026-12-25,851281a,fdc_top,signoff_partial_7_eco,0.245,0,-0.167,,0,
 engine_rc12_probe,2026-12-26,7426d31,fdc_engine,cts,-0.283,-2.139,0.029,,,817904
 top_clk_2,2026-12-26,851281a,fdc_top,signoff_partial_8_eco,0.226,0,0.030,,0,
+top_clk_2,2026-12-26,851281a,fdc_top,signoff_partial_9_eco,0.228,0,0.083,,0,

@@ -63,8 +63,11 @@ mode does. Where that left the two levels at the landing:
   After its first round (7_eco) setup was met and hold missed by 0.167 ns.
   These are partial sign-off runs (parasitics, slack, clocks, electrical,
   antennas); DRC, LVS, IR, power and the function checks were not run on
-  them, its local rounds 9_eco and 10_eco were not run, and every figure
-  rests on views of an unrouted engine.
+  them, and every figure rests on views of an unrouted engine. Its first
+  local round (9_eco) kept setup and hold (+0.228 and +0.083 ns) and left
+  one slew and one load pin, but three of the top's clock trunk nets came
+  out of it with no or partial parasitics (a possible open), so 8_eco
+  stays the stage of record and 10_eco was not run.
 
 Open items, each with its cause, are listed in `signoff/pending`.
 
