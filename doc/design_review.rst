@@ -290,7 +290,16 @@ The findings are listed below.
 |      |                                  |          |                                  |                                        | sign-off; hold     |
 |      |                                  |          |                                  |                                        | -0.167 ns at the   |
 |      |                                  |          |                                  |                                        | smp_tag ports,     |
-|      |                                  |          |                                  |                                        | open.              |
+|      |                                  |          |                                  |                                        | open. After the    |
+|      |                                  |          |                                  |                                        | second ECO round   |
+|      |                                  |          |                                  |                                        | (8_eco) setup      |
+|      |                                  |          |                                  |                                        | +0.226 ns and hold |
+|      |                                  |          |                                  |                                        | +0.030 ns, met in  |
+|      |                                  |          |                                  |                                        | every mode and     |
+|      |                                  |          |                                  |                                        | corner (partial    |
+|      |                                  |          |                                  |                                        | sign-off, engine   |
+|      |                                  |          |                                  |                                        | views of the       |
+|      |                                  |          |                                  |                                        | unrouted engine).  |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | C-5  | The top broke slew and load      | minor    | The top's clock stage repairs    | Sign-off's electrical and clocks       | open. At 6_final   |
 |      | limits: the tst_mode net at 3.62 |          | the tst_mode net once with its   | checks on the top's final stage.       | of top_clk_1 the   |
@@ -315,6 +324,14 @@ The findings are listed below.
 |      |                                  |          |                                  |                                        | passing; port skew |
 |      |                                  |          |                                  |                                        | 0.648 ns against   |
 |      |                                  |          |                                  |                                        | 0.5 ns, open.      |
+|      |                                  |          |                                  |                                        | After the second   |
+|      |                                  |          |                                  |                                        | ECO round: 2 slew  |
+|      |                                  |          |                                  |                                        | pins (0.6004 ns    |
+|      |                                  |          |                                  |                                        | against 0.5952     |
+|      |                                  |          |                                  |                                        | ns), 2 load pins   |
+|      |                                  |          |                                  |                                        | (363.3 fF), 4      |
+|      |                                  |          |                                  |                                        | clock pins at 163  |
+|      |                                  |          |                                  |                                        | ps; open.          |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | C-6  | The engine's abstract carried no | minor    | The engine's view step writes    | check_antennas on the top's final DEF  | passing on the     |
 |      | antenna figures, so the top's    |          | ANTENNAGATEAREA and              | with the old and the new abstract (85  | top's final DEF of |
