@@ -122,7 +122,8 @@ where the last violations lay was not seen. The run was stopped during
 the seventeenth iteration, 3 h 20 min into the stage, with 267 violations
 left after the sixteenth, so the engine has no routed stage on the
 closure design; build/fdc_engine holds its tree stage (4_cts) and older
-routed stages of engine_clk_1.
+routed stages of engine_clk_1. The picture of that tree stage, the engine's latest,
+is runs/img/fdc_engine_4_cts.png (placed cells and grid, no signal wires).
 
 A count of cell area by 40 um bins on the tree stage's database puts the
 band between the bank rows (y = 200 to 280 um) at 105 to 114% of each
@@ -272,5 +273,4 @@ folder only); (2) the engine's local ECO rounds and a whole sign-off run,
 then its views from 10_eco; (3) the top on those views through 10_eco,
 with its port registers held to their mean arrival at the tree stage, the
 trunk nets' parasitics after a local round traced, and a whole sign-off
-run; (4) make check-flat-timing, and the release run of
-issue 11.
+run; (4) make check-flat-timing, and the release run.
