@@ -298,3 +298,167 @@ proc pull_macro_clocks {pins lead} {
 }
 set macro_tap_delay 0.25
 set macro_taps 0
+
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# Sign-off holds the registers on a clock's port paths within 0.5 ns of the
+# mean register arrival (macros aside). The top's tree brings its registers
+# to the engines' latency as a whole, and on the extraction of its second
+# ECO round 35 of the 90 sample and symbol port registers stood up to
+# 0.55 ns early (u_slicer.sym_tag[2] at 5.768 ns against a mean of
+# 6.318 ns, top_clk_2 at 8_eco). Each early register's clock pin is moved
+# behind buffers of its own on its leaf net, as many as bring it to the
+# mean; the leaf's other sinks stay where they were. A late one is reported
+# and left.
+
+# Register clock pins on the paths from the input ports matching inputs and
+# to the output ports matching outputs, found through the combinational
+# cells between (hardened blocks end a path, and clock gates, whose
+# enables such paths can reach, are not registers here)
+proc port_register_clock_pins {inputs outputs} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [string match $inputs [$bterm getName]]} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            if {[[$inst getMaster] isSequential]} {
+                if {![string match *lgcp* [[$inst getMaster] getName]]} {
+                    dict set registers [$inst getName] 1
+                }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match $outputs [$bterm getName]]} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver [net_driver $net]
+        if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+        if {[[$driver getMaster] isSequential]} {
+            if {![string match *lgcp* [[$driver getMaster] getName]]} {
+                dict set registers [$driver getName] 1
+            }
+            continue
+        }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend nets [$input getNet]
+            }
+        }
+    }
+    return [lmap name [lsort [dict keys $registers]] {string cat $name /CLK}]
+}
+
+# Mean slow-corner arrival over a clock's register clock pins without the
+# macros' and hardened blocks' pins, as sign-off takes it, and their number
+proc register_mean_without_macros {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory]} continue
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e10} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [list [expr {$total / $count}] $count]
+}
+
+# One buffer of master ahead of the clock pins loads, beside the first
+proc port_chain_buffer {index step loads master} {
+    set block [ord::get_db_block]
+    set first [$block findInst [file dirname [lindex $loads 0]]]
+    set net [[$first findITerm CLK] getNet]
+    lassign [$first getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set objects [lmap pin $loads {get_pins $pin}]
+    insert_buffer -buffer_cell $master -net [$net getName] -load_pins $objects \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clk_port_delay_${index}_$step -net_name clk_port_delay_${index}_$step
+}
+
+# Early pins of a leaf net go behind a run of buffers of master, each taken
+# to add step ns, as many as bring the earliest pin of the group to the
+# mean, at most ten. The run's length is set from that figure and not
+# measured buffer by buffer: on a routed database each edit leaves the
+# leaf net's extraction stale, and a buffer read there as 0.83 ns where
+# others on the same kind of leaf read 0.10 to 0.14 ns (the top's 7_eco).
+# retime is the command that brings the parasitics up to date after the
+# edits, for the report.
+proc hold_port_registers {clock pins window master step retime} {
+    set block [ord::get_db_block]
+    lassign [register_mean_without_macros $clock] mean count
+    set groups [dict create]
+    set early 0
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival eq "" || $arrival > 1e10} continue
+        if {$arrival < $mean - $window} {
+            set net [[[$block findInst [file dirname $pin]] findITerm CLK] getNet]
+            dict lappend groups [$net getName] $pin
+            incr early
+        } elseif {$arrival > $mean + $window} {
+            puts [format "port registers: %s late at %.3f ns against a mean of %.3f ns, left" \
+                $pin $arrival $mean]
+        }
+    }
+    puts [format "port registers: %d on port paths, mean %.3f ns over %d pins, %d early by more than %.2f ns on %d leaf nets" \
+        [llength $pins] $mean $count $early $window [dict size $groups]]
+    if {$early == 0} return
+
+    set index 0
+    set added 0
+    dict for {name loads} $groups {
+        set earliest [tcl::mathfunc::min {*}[lmap pin $loads {clock_arrival $pin}]]
+        set run [expr {min(10, max(1, int(round(($mean - $earliest) / $step))))}]
+        for {set buffer 0} {$buffer < $run} {incr buffer} {
+            port_chain_buffer $index $buffer $loads $master
+        }
+        puts [format "port registers: %d pins with %s at %.3f ns, %d buffers" \
+            [llength $loads] [lindex $loads 0] $earliest $run]
+        incr added $run
+        incr index
+    }
+    eval $retime
+    lassign [register_mean_without_macros $clock] mean count
+    set spread 0.0
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival eq "" || $arrival > 1e10} continue
+        set spread [expr {max($spread, abs($arrival - $mean))}]
+    }
+    puts [format "port registers: %d buffers in %d runs; mean %.3f ns, port registers within %.3f ns of it" \
+        $added $index $mean $spread]
+}
