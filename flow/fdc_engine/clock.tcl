@@ -42,8 +42,13 @@ foreach name {u_gate_root.u_gate u_gate_datapath.u_gate u_gate_bist.u_gate} {
 }
 detailed_placement
 
+# The tree builder takes the largest buffer of the list for its sinks and
+# the root buffer for its delay chains: with buf_16 in the list, all 707 of
+# its buffers were buf_16 (32,070 um2, 12 to 14% of the cell area in the
+# bins where detailed routing of engine_clk_2 stalled). Without it the
+# sinks take buf_8, for the same mean arrival (4.06 ns).
 clock_tree_synthesis \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \

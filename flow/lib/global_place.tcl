@@ -12,8 +12,14 @@ set_dont_use $kit_dont_use
 # Global placement
 # -----------------------------------------------------------------------------
 
+# A level may cap the density that the routability mode raises its target
+# to (place_max_density in its setup.tcl).
+set density_cap {}
+if {[info exists place_max_density]} {
+    set density_cap [list -routability_max_density $place_max_density]
+}
 global_placement -density $place_density -pad_left 1 -pad_right 1 \
-    -timing_driven -routability_driven
+    -timing_driven -routability_driven {*}$density_cap
 
 # -----------------------------------------------------------------------------
 # Scan chains

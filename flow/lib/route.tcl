@@ -90,8 +90,10 @@ global_route -end_incremental -allow_congestion
 filler_placement $kit_fill_cells
 global_connect
 
+# A report of every iteration shows where the router spends its passes
+# (5_route_drc.rpt-N.rpt); none is written otherwise until it ends.
 detailed_route -output_drc $build_dir/reports/5_route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $build_dir/reports/5_route_antenna.rpt
 
 save_stage 5_route
