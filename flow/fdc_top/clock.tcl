@@ -95,9 +95,9 @@ proc slow_arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-set block [ord::get_db_block]
-set root [$block findNet clk]
-set port_box [[$block findBTerm clk] getBBox]
+set db_block [ord::get_db_block]
+set root [$db_block findNet clk]
+set port_box [[$db_block findBTerm clk] getBBox]
 set port_x [microns [$port_box xMin]]
 set port_y [expr {[microns [$port_box yMax]] + 5.0}]
 
@@ -125,8 +125,8 @@ proc engine_pin {name index} {
 
 set band_lane_y    [expr {[engine_pin u_eng_xa 2] - $lane_offset}]
 set channel_lane_y [expr {[engine_pin u_eng_xb 2] - $lane_offset}]
-set west_outline [[[$block findInst u_eng_xa] getBBox] xMax]
-set east_outline [[[$block findInst u_eng_ifft] getBBox] xMin]
+set west_outline [[[$db_block findInst u_eng_xa] getBBox] xMax]
+set east_outline [[[$db_block findInst u_eng_ifft] getBBox] xMin]
 set central_x [microns [expr {($west_outline + $east_outline) / 2}]]
 
 set trunk_ndr clk_trunk
@@ -147,7 +147,7 @@ foreach {name hub lane_y} [list u_eng_xa $south_hub $band_lane_y u_eng_ifft $sou
     lappend engine_nets [list $iterm $net $pin_x $lane_y]
 }
 
-foreach net [$block getNets] {
+foreach net [$db_block getNets] {
     if {[string match clk_trunk_* [$net getName]]} {
         assign_ndr -ndr $trunk_ndr -net [$net getName]
     }
@@ -307,53 +307,6 @@ pull_macro_clocks $sram_clock_pins 1.0
 
 # Sign-off holds every clock pin to 150 ps at the typical corner, which is
 # about 0.22 ns at the slow one. The routed top missed it on seven register
-# pins. A clock sink above 0.2 ns here has its driver sized up, or, behind a
-# clock gate, which comes in one size only, a buffer after the gate.
+# pins (flow/lib/clock_pull.tcl, mend_clock_sinks).
 estimate_parasitics -placement
-set slow_sinks {}
-foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "is_memory"] -filter "is_clock"]] {
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > 0.2} {
-        lappend slow_sinks $pin
-    }
-}
-set mended [dict create]
-foreach pin $slow_sinks {
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {$driver eq ""} continue
-    set cell [get_cells -of_objects $driver]
-    set name [get_full_name $cell]
-    if {[dict exists $mended $name]} continue
-    set master [get_property $cell ref_name]
-    puts [format "clock: %s at %.3f ns, driven by %s (%s)" [get_full_name $pin] [get_property $pin slew_max] $name $master]
-    if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
-        replace_cell $cell sg13g2_buf_16
-    } elseif {[regexp {^sg13g2_buf_16$} $master]} {
-        # Already the largest buffer, so the far sinks on its net get one
-        # of their own at their centre.
-        set far {}
-        set x 0.0
-        set y 0.0
-        foreach sink $slow_sinks {
-            if {[get_full_name [get_nets -of_objects $sink]] ne [get_full_name $net]} continue
-            lappend far $sink
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $sink]]
-            lassign [$inst getLocation] sink_x sink_y
-            set x [expr {$x + [microns $sink_x]}]
-            set y [expr {$y + [microns $sink_y]}]
-        }
-        insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $far \
-            -location [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]] \
-            -buffer_name clk_sink_buf_[dict size $mended] -net_name clk_sink_net_[dict size $mended]
-    } elseif {[string match sg13g2_*lgcp_1 $master]} {
-        set location [[sta::sta_to_db_inst $cell] getLocation]
-        insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
-            -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
-            -buffer_name clk_gate_buf_[dict size $mended] -net_name clk_gate_net_[dict size $mended]
-    } else {
-        continue
-    }
-    dict set mended $name $master
-}
-puts "clock: [llength $slow_sinks] sinks over 0.2 ns, [dict size $mended] drivers mended"
+mend_clock_sinks 0.2

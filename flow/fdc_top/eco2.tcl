@@ -25,6 +25,11 @@ if {$eco_source eq "extraction"} {
     trim_delay_chains clk 3
     read_eco_parasitics
     hold_port_registers clk [port_register_clock_pins smp_* sym_*] 0.15 sg13g2_buf_2 0.12 read_eco_parasitics
+    # Clock pins that the round's extraction reads slow are mended last: the
+    # second round of top_clk_2 left 4 at 163 ps against 150 at the typical
+    # corner.
+    mend_clock_sinks 0.2
+    read_eco_parasitics
 }
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

@@ -28,8 +28,8 @@ puts "pins: tst_mode drives [llength [get_pins -of_objects [get_nets tst_mode] -
 set output_reach    150.0
 set input_slew      0.6
 set sram_slew_limit 0.5952
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set db_block [ord::get_db_block]
+set dbu [$db_block getDbUnitsPerMicron]
 set buffered 0
 
 proc pin_centre {iterm} {
@@ -58,7 +58,7 @@ proc buffer_pin {iterm pin location cell prefix index} {
         -buffer_name ${prefix}_buf_$index -net_name ${prefix}_net_$index
 }
 
-foreach inst [$block getInsts] {
+foreach inst [$db_block getInsts] {
     if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} continue
     set outline [$inst getBBox]
     foreach iterm [$inst getITerms] {
@@ -97,7 +97,7 @@ puts "pins: $buffered SRAM pins buffered"
 # 150 um gets a buffer just outside the engine's edge at the pin, so that
 # the engine drives, and the diode sits on, a short net.
 set engine_buffered 0
-foreach inst [$block getInsts] {
+foreach inst [$db_block getInsts] {
     if {[[$inst getMaster] getName] ne "fdc_engine"} continue
     set outline [$inst getBBox]
     foreach iterm [$inst getITerms] {

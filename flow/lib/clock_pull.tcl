@@ -462,3 +462,62 @@ proc hold_port_registers {clock pins window master step retime} {
     puts [format "port registers: %d buffers in %d runs; mean %.3f ns, port registers within %.3f ns of it" \
         $added $index $mean $spread]
 }
+
+# -----------------------------------------------------------------------------
+# Clock sink slew
+# -----------------------------------------------------------------------------
+
+# A clock sink whose slow-corner slew is over limit ns has its driver sized
+# up, or, behind a clock gate, which comes in one size only, a buffer after
+# the gate; a buf_16 that drives it already gets a sibling buf_16 for its
+# far sinks at their centre.
+proc mend_clock_sinks {limit} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set slow_sinks {}
+    foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "is_memory"] -filter "is_clock"]] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $limit} {
+            lappend slow_sinks $pin
+        }
+    }
+    set mended [dict create]
+    foreach pin $slow_sinks {
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} continue
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[dict exists $mended $name]} continue
+        set master [get_property $cell ref_name]
+        puts [format "clock: %s at %.3f ns, driven by %s (%s)" [get_full_name $pin] [get_property $pin slew_max] $name $master]
+        if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
+            replace_cell $cell sg13g2_buf_16
+        } elseif {[regexp {^sg13g2_buf_16$} $master]} {
+            # Already the largest buffer, so the far sinks on its net get one
+            # of their own at their centre.
+            set far {}
+            set x 0.0
+            set y 0.0
+            foreach sink $slow_sinks {
+                if {[get_full_name [get_nets -of_objects $sink]] ne [get_full_name $net]} continue
+                lappend far $sink
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $sink]]
+                lassign [$inst getLocation] sink_x sink_y
+                set x [expr {$x + $sink_x / double($dbu)}]
+                set y [expr {$y + $sink_y / double($dbu)}]
+            }
+            insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $far \
+                -location [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]] \
+                -buffer_name clk_sink_buf_[dict size $mended] -net_name clk_sink_net_[dict size $mended]
+        } elseif {[string match sg13g2_*lgcp_1 $master]} {
+            set location [[sta::sta_to_db_inst $cell] getLocation]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+                -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+                -buffer_name clk_gate_buf_[dict size $mended] -net_name clk_gate_net_[dict size $mended]
+        } else {
+            continue
+        }
+        dict set mended $name $master
+    }
+    puts "clock: [llength $slow_sinks] sinks over $limit ns, [dict size $mended] drivers mended"
+}
