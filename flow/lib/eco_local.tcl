@@ -65,7 +65,12 @@ repair_timing -hold -hold_margin 0.08
 read_constraints $block_dir/func.sdc
 
 # A hold buffer can land on a long net (one drove 311.8 fF at the top), so
-# loads and slews are repaired once more, and hold after that.
+# loads and slews are repaired once more, and hold after that. The nets
+# that the repairs changed are routed globally first, since repair_design
+# builds its trees from the global routes and stopped on a hold buffer's
+# net that had none (RSZ-0074, the engine's 9_eco of engine_clk_3).
+global_route -end_incremental -allow_congestion
+global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.08
 report_worst_slack -max -digits 3
