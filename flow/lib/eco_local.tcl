@@ -65,13 +65,15 @@ repair_timing -hold -hold_margin 0.08
 read_constraints $block_dir/func.sdc
 
 # A hold buffer can land on a long net (one drove 311.8 fF at the top), so
-# loads and slews are repaired once more, and hold after that. The nets
-# that the repairs changed are routed globally first, since repair_design
-# builds its trees from the global routes and stopped on a hold buffer's
-# net that had none (RSZ-0074, the engine's 9_eco of engine_clk_3).
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+# loads and slews are repaired once more, and hold after that. This repair
+# builds its trees from the global routes, and on the engine's 9_eco of
+# engine_clk_3 it stopped on a net whose global route reached one of its
+# two pins (RSZ-0074), also with the changed nets routed globally again
+# before it. It is then left out, the log says so, and sign-off's
+# electrical check shows what it would have repaired.
+if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+    puts "eco_local: second load and slew repair stopped: $message"
+}
 repair_timing -hold -hold_margin 0.08
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
