@@ -13,8 +13,9 @@ failing case. Seven findings (DR-1 to DR-7) came from the first review and
 three (R2-1 to R2-3) from a second review of the corrected plan. Every
 finding is fixed in the specification. Nine more (C-1 to C-9) came from the
 first full pass of the layout and its sign-off runs, and are fixed in the
-RTL, the flow or the own checks, and one (C-10) from comparing the flow's
-estimates with sign-off's extraction during closure. The status column gives the result
+RTL, the flow or the own checks, one (C-10) from comparing the flow's
+estimates with sign-off's extraction during closure, and one (C-11) from
+the engine's detailed routing during closure. The status column gives the result
 of the test or run named in the row, from make test for the bench runs and
 from the first full pass of the layout for DR-3 and DR-7 (runs
 engine_route_2 and top_route_1), or says that it has not been run.
@@ -386,4 +387,17 @@ The findings are listed below.
 |      | (rc_corr_1), so repair before    |          | the test controls untimed.       |                                        | stopped at 267     |
 |      | routing saw almost none of the   |          |                                  |                                        | violations).       |
 |      | failing paths.                   |          |                                  |                                        |                    |
++------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
+| C-11 | The engine's detailed routing    | major    | Global placement caps the        | Placement density by 20 um bins before | passing.           |
+|      | did not converge on the closure  |          | density that its routability     | and after, and the engine laid out     | engine_clk_3       |
+|      | design (engine_clk_2: 267        |          | mode may raise its target to at  | again and routed (engine_clk_3).       | routed to 0        |
+|      | violations after 16 iterations   |          | 0.85, and the engine's tree      |                                        | violations in 54   |
+|      | and 3 h 20 min). A DRC report    |          | builds its sinks with buf_8      |                                        | iterations and 28  |
+|      | after each iteration put a       |          | instead of buf_16 (707 buf_16    |                                        | minutes (31 after  |
+|      | quarter of the second            |          | took 32,070 um2). The route      |                                        | the fifth), tree   |
+|      | iteration's violations at the    |          | stage writes a DRC report at     |                                        | stage -0.319 ns    |
+|      | pin column's mouth, where        |          | every iteration.                 |                                        | against -0.842 ns, |
+|      | controller and BIST logic stood  |          |                                  |                                        | 59 hold buffers    |
+|      | at 90 to 96% of the area, 11 to  |          |                                  |                                        | against 392.       |
+|      | 12% of it clock buffers.         |          |                                  |                                        |                    |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+

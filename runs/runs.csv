@@ -49,3 +49,12 @@ top_clk_2,2026-12-25,851281a,fdc_top,signoff_partial_7_eco,0.245,0,-0.167,,0,
 engine_rc12_probe,2026-12-26,7426d31,fdc_engine,cts,-0.283,-2.139,0.029,,,817904
 top_clk_2,2026-12-26,851281a,fdc_top,signoff_partial_8_eco,0.226,0,0.030,,0,
 top_clk_2,2026-12-26,851281a,fdc_top,signoff_partial_9_eco,0.228,0,0.083,,0,
+engine_route_diag,2026-12-26,4b2ffc0,fdc_engine,route_diagnosis,-1.374,,-0.454,76,13049,
+engine_tree_buf8,2026-12-26,4b2ffc0,fdc_engine,cts,-1.433,-47.979,0.031,,,832155
+engine_cap_probe,2026-12-26,4b2ffc0,fdc_engine,place,0.034,0.000,-0.402,,,791998
+engine_clk_3,2026-12-26,482096c,fdc_engine,place,0.034,0.000,-0.402,,,791998
+engine_clk_3,2026-12-26,482096c,fdc_engine,cts,-0.319,-2.099,0.027,,,826659
+engine_clk_3,2026-12-26,482096c,fdc_engine,route,-0.413,,-0.457,73,0,
+engine_clk_3,2026-12-26,482096c,fdc_engine,eco_local_7_eco_start,-0.713,-2.570,-0.236,,,829206
+engine_clk_3,2026-12-26,482096c,fdc_engine,eco_local_8_eco_start,-0.254,-0.632,0.073,,0,833399
+top_eco8_trial,2026-12-26,143c571,fdc_top,signoff_partial_8_eco,0.245,0,0.031,,0,

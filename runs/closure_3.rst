@@ -1,0 +1,164 @@
+.. ===========================================================================
+.. closure_3.rst    Closure runs, third attempt at both levels
+.. ===========================================================================
+
+Closure runs, third attempt at both levels
+==========================================
+
+This record covers the runs from commit c79538b on: why the engine's
+detailed routing of engine_clk_2 stalled and what let it route, the top's
+ECO changes for port skew and clock pin slew, and the layout of both
+levels on the closure design. Each run is a row of runs/runs.csv. Figures
+are the slow corner's unless a row says otherwise.
+
+1. Where the engine's detailed routing stalled (run engine_route_diag)
+----------------------------------------------------------------------
+
+The tree stage of engine_clk_2 was routed again in a scratch folder with a
+DRC report after every iteration (the flow writes none before the router
+ends), and stopped after its second iteration, which gave the same counts
+as the stalled run (22,335 and 13,049). Of the 13,049 violations, 3,170
+lay in x < 240 um, y = 180 to 300 um: the mouth of the pin column west of
+bank 2, where the port column's nets enter the band. 10,574 were Metal2
+shorts and spacing violations. The nets named most there belong to the
+controller (read and window counters, exponent, start) and the BIST
+logic, packed at the mouth.
+
+Cell area by 20 um bins (cells cut at the bin edges, fill left out) on the
+same database:
+
+======================================  ==========  ==========  ===========
+Database                                mean        bins > 90%  bins > 85%
+======================================  ==========  ==========  ===========
+engine_clk_1, 5_route (routed)          65.6%       294         359
+engine_clk_2, 3_place                   64.5%       146         232
+engine_clk_2, 4_cts (stalled)           70.9%       379         463
+======================================  ==========  ==========  ===========
+
+At the mouth, the two hottest regions held cells over 96% and 90% of
+their area at the tree stage, 11 to 12% of it clock buffers. Two causes
+were read from the logs:
+
+- The tree builder takes the largest buffer of its list for sinks and
+  characterization and the root buffer for its delay chains. With buf_16
+  in the list, all 707 of the engine's tree buffers were buf_16
+  (32,070 um2). Without it the sinks take buf_8 and the mean register
+  arrival is the same (4.06 ns, probe engine_tree_buf8).
+- Global placement raised its target density above the flow's 0.60:
+  routability mode to 0.97 and 1.02 before it reverted, and timing mode
+  to 1.07. The placed bins above 90% then filled further when the tree
+  and its repairs went in.
+
+Tried and not used:
+
+- Global-route layer adjustments by region over the band
+  (set_global_routing_region_adjustment): the router's report then gave
+  Metal2 and Metal4 resources of 12 million against 0.14 million, so the
+  command was not trusted. The platform's per-layer figures (0.65, 0.50,
+  0.15, 0.15) sent the column's nets over bank 2 (2,178 overflows against
+  78).
+- A soft placement blockage over the mouth: global placement diverged
+  (GPL-0305), having counted the blockage as fixed area inside the port
+  column's region (utilization -52%).
+- Global placement with -routability_use_grt: the placer crashed.
+
+2. Engine placement with a density cap (probe engine_cap_probe)
+--------------------------------------------------------------
+
+With -routability_max_density 0.85 on engine_clk_2's floorplan, placed
+bins over 90% fell from 146 to 31 (over 85%: 232 to 78), the 99th
+percentile from 98.2% to 92.8%, and the placed setup slack went from
+-0.004 ns to +0.034 ns (area 791,998 against 797,469 um2). Without
+timing-driven placement the bins stayed as full (134 over 90%) and setup
+fell to -0.353 ns, so timing mode stays on. Both changes, the density cap
+and the tree without buf_16, are in commit 482096c.
+
+3. Engine layout (run engine_clk_3, commit 482096c)
+---------------------------------------------------
+
+Floorplan to tree stage took about 3 minutes and reproduced the probe's
+placement exactly (area 791,998 um2, +0.034 ns).
+
+- Tree stage: WNS -0.319 ns, TNS -2.10 ns (engine_clk_2: -0.842 and
+  -22.5 ns), hold +0.027 ns with 59 hold buffers (392), area 826,659 um2,
+  75% (837,843 um2, 76%); mean register arrival 4.18 ns.
+- Global routes: 73 overflows, all at the column's mouth as before; WNS
+  -0.413 ns and hold -0.457 ns on them (engine_clk_2: -1.374 and
+  -0.454 ns), 4 hold buffers.
+- Detailed routing at eight threads: 16,235, 8,642, 8,467, 417 and 31
+  violations after the first five iterations (474, 6 and 0 of them at the
+  mouth after the second, fourth and fifth), then 12 to 29 on nets that
+  the global router had taken over bank 2's north edge, and 0 after the
+  54th. The stage took 28 minutes. 33 nets broke the antenna rules after
+  it (the repair before detailed routing stopped in incremental global
+  routing, GRT-0232); the ECO rounds repair antennas after routing.
+
+4. Top: port registers and clock pins on the second round's extraction
+-----------------------------------------------------------------------
+
+Sign-off holds the registers on clk's port paths within 0.5 ns of the
+mean register arrival. On top_clk_2 the tree
+stage's estimates put all but four of the 90 sample and symbol port
+registers within 0.15 ns of the mean, but on the extraction of the first
+ECO round 37 stood 0.5 to 0.65 ns early: the routed tree reads otherwise
+than the estimates did. The flow now holds them on the second round's
+extraction (commit c79538b): the registers on the paths from smp_* and
+to sym_* (found through the netlist, clock gates left out; 90, as
+sign-off counts them) that stand more than 0.15 ns early go behind
+buf_2 buffers of their own on their leaf net, as many as bring the
+earliest to the mean at about 0.12 ns each. The flow's arrivals on
+sign-off's extraction read 5% above sign-off's (the SDC's late derate;
+sign-off's mean 6.351 ns, the flow's 6.668 ns on 7_eco), which the
+window allows for. Clock sinks that the same extraction reads over
+0.2 ns at the slow corner are then mended as at the tree stage (commit
+143c571).
+
+A trial of the second round with these changes (top_eco8_trial: 7_eco
+of top_clk_2 and its extraction, in a scratch folder, 40 minutes at five
+threads) put 35 buffers on 9 leaf nets, left the port registers within
+0.121 ns of the mean in the flow's reading, found no clock sink over
+0.2 ns, and routed to 0 violations. Partial sign-off of the result
+(parasitics, slack, clocks, electrical, antenna; run top_eco8_trial):
+setup +0.245 ns and hold +0.031 ns in every mode and corner, antennas
+pass, port skew and clock pin slew pass in every mode and corner (the
+pending rows for them fail as having nothing under them), and two
+register outputs of the spectrum delay drive 355.6 and 371.3 fF against
+300 fF. On the round's own extraction their nets were 269 and 91 fF
+before it; one more than tripled when the round routed every net again
+and put in four antenna diodes. The local rounds that follow repair
+loads on their own extraction.
+
+5. Engine ECO rounds and views (run engine_clk_3)
+-------------------------------------------------
+
+The engine takes four local rounds, each on sign-off's extraction of the
+stage before it (flow/lib/eco_local.tcl, eight threads, 4 to 10 minutes
+each). Slack is the flow's reading of that extraction in func at the
+start of the round, and after the round's repairs:
+
+========  =====================  ======================  ==============
+Stage     start, setup / hold    after repair            cells changed
+========  =====================  ======================  ==============
+7_eco     -0.713 / -0.236 ns     +0.184 / +0.081 ns      262
+8_eco     -0.254 / +0.073 ns     +0.190 / +0.080 ns      20
+9_eco     -0.147 / +0.080 ns     +0.221 / +0.080 ns      11
+10_eco    -0.038 / +0.080 ns     +0.148 / +0.080 ns      3
+========  =====================  ======================  ==============
+
+Every round routed to 0 violations and left no antenna violation. The
+first 9_eco stopped in the round's second load and slew repair
+(RSZ-0074: a net whose global route reached one of its two pins); routing
+the changed nets globally again before it did not help (commit 146f3cc,
+tried on the same input), so that repair is now left out with a line in
+the log where it stops (commit cdecec3), and it stopped so in 9_eco and
+10_eco. 7_eco and 8_eco had run with the script before these two
+commits; the only line changed is that repair, which completed in both,
+so they were kept and not run again. The log of 7_eco was overwritten by
+a stopped run of the intermediate script; its figures above come from
+its stage report and from the log as read before.
+
+Views from 10_eco, one session a corner on sign-off's extraction at that
+corner: the clock tree path to the latest register is 4.018 ns slow,
+2.551 ns typical and 1.768 ns fast (4.137 ns in the tree-stage views of
+engine_clk_2 that top_clk_2 used); the abstract carries antenna areas
+for 147 pins.
