@@ -163,8 +163,8 @@ corner: the clock tree path to the latest register is 4.018 ns slow,
 engine_clk_2 that top_clk_2 used); the abstract carries antenna areas
 for 147 pins.
 
-6. Engine sign-off (run engine_clk_3, stage 10_eco, commit 5c413e4)
--------------------------------------------------------------------
+6. Engine sign-off (engine_clk_3 at 10_eco; sign-off at commit 5c413e4)
+-----------------------------------------------------------------------
 
 The whole sign-off run on 10_eco (six jobs, 12 minutes) failed only its
 record check: the synthesized cell count, cell area and wire length had
@@ -198,3 +198,26 @@ The project's own engine checks on the 10_eco netlist: make
 check-scan-shift-engine passed (two chains of 921 flip-flops, 0
 mismatches) and make check-four-state-engine passed (0 unknown control
 samples). The checks that need the top wait for its final stage.
+
+7. Top layout on the routed engine's views (run top_clk_3)
+----------------------------------------------------------
+
+The top was laid out from its floorplan on the engine's 10_eco views
+(make build/fdc_top/10_eco.odb at commit 5c413e4; the engine's clock tree
+path 4.018 ns against 4.137 ns in top_clk_2's views).
+
+- Tree stage: WNS -1.460 ns, TNS -13.7 ns, hold +0.030 ns; engine pins
+  padded to 3.55 to 3.57 ns, the top's registers brought from 5.60 to
+  7.13 ns (target 7.58 ns, 20 delay buffers at the root), 20 delay
+  buffers bypassed for the SRAM clocks, 19 clock sinks mended.
+- Global routes: no overflow; -1.931 ns before the setup repair on them
+  and -0.258 ns after it.
+- Detailed routing: 0 violations; floorplan to 6_final took 33 minutes.
+- Partial sign-off of 6_final, before any ECO round (run top_clk_3_p6):
+  setup -1.973 ns (18 of 8,190 endpoints, captured[0][91] of the
+  spectrum delay to right_b[0][49]), hold -0.282 ns at the fast corner
+  (186 endpoints, worst from u_eng_xb/out_data[16] into the spectrum
+  delay), output hold -0.115 ns on sym_q[15], 72 slew and 16 load pins
+  over at the slow corner, 41 nets over the antenna ratio (up to 271
+  against 200; the ECO rounds repair antennas after routing), port skew
+  0.711 ns (37 of 90 port registers early, as foreseen in section 4).
