@@ -116,6 +116,15 @@ foreach inst $changed {
         dict set nets [$net getName] $net
     }
 }
+# Nets with a non-default rule (the top's clock trunks) are routed again in
+# every round. The detailed router reworks wires near the edits, and on
+# nets without a guide of their own it left three trunk nets open in the
+# top's 9_eco of top_clk_2 (a Metal2 gap between a via and the pin).
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+    }
+}
 dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
 }
