@@ -221,3 +221,26 @@ path 4.018 ns against 4.137 ns in top_clk_2's views).
   over at the slow corner, 41 nets over the antenna ratio (up to 271
   against 200; the ECO rounds repair antennas after routing), port skew
   0.711 ns (37 of 90 port registers early, as foreseen in section 4).
+
+8. Top local rounds and the clock trunk nets (run top_eco9_trial)
+-----------------------------------------------------------------
+
+In top_clk_2's 9_eco, sign-off's parasitics check had found three clock
+trunk nets with no or partial parasitics. Their wiring in that database
+shows the cause: on clk_trunk_band_4_net the Metal3 run reaches its via
+at (830.40, 957.18) um, but the Metal2 wire up to the pin starts at
+960.54 um, so the net is open. The local round had routed again only the
+nets on changed cells, and the detailed router reworked the trunk wires
+next to them without guides of their own (its log warns 13 times of
+empty guides). The local round now routes every net with a non-default
+rule again, with guides from its incremental global routing (commit
+7599725; the engine's databases have no such net, so its rounds are
+unchanged by it, and their stamps were renewed without a rerun).
+
+A trial of that round on the database of top_eco8_trial and its
+extraction (scratch folder, six threads, 14 minutes): 75 cells changed,
+the wires of 118 nets taken up (36 of them trunk nets), 0 violations
+after routing and antenna repair. Sign-off's parasitics check passes on
+it (every loaded net annotated) and its electrical check passes in every
+mode and corner, so the two load pins that the second round had left
+were repaired (run top_eco9_trial, --only parasitics,electrical).
