@@ -56,6 +56,11 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direc
     puts [format "eco_local: %s at %.3f ns, %s sized up" [get_full_name $pin] $slew [get_full_name $cell]]
 }
 
+# A level's own edits, where it has any
+if {[file exists $block_dir/eco_local.tcl]} {
+    source $block_dir/eco_local.tcl
+}
+
 # Buffer removal crashed the second local round (signal 11 in
 # estimateSlewsAfterBufferRemoval), and a local round removes none anyway.
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp -skip_buffer_removal
