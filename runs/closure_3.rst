@@ -244,3 +244,38 @@ after routing and antenna repair. Sign-off's parasitics check passes on
 it (every loaded net annotated) and its electrical check passes in every
 mode and corner, so the two load pins that the second round had left
 were repaired (run top_eco9_trial, --only parasitics,electrical).
+
+9. Top ECO rounds (run top_clk_3)
+---------------------------------
+
+- 7_eco (flow/lib/eco2.tcl on global routes and 6_final's extraction,
+  eight threads): 213 hold buffers; the flow read -0.250 ns setup after
+  its repairs. Partial sign-off (run top_clk_3_p7): setup -0.420 ns on
+  7 endpoints, hold -0.123 ns at the typical corner, 13 slew and 5 load
+  pins over, antennas pass.
+- 8_eco (eco2 on 7_eco's extraction): delay chains trimmed (23 buffers
+  dropped), 34 port-register buffers in 9 runs (port registers within
+  0.159 ns of the mean in the flow's reading), 1 clock sink mended.
+  Partial sign-off (run top_clk_3_p8): setup -0.017 ns (1 endpoint),
+  hold -0.037 ns at the fast corner (6 endpoints, engine out_data into
+  the spectrum delay), 5 slew and 3 load pins over; port skew and clock
+  pin slew pass in every mode and corner. The flow's own reading of the
+  same extraction at the start of 9_eco gave the same two slacks
+  (-0.017 and -0.037 ns).
+- 9_eco and 10_eco (flow/lib/eco_local.tcl): 61 cells changed and 117
+  nets rerouted, then none and the 36 trunk nets. A whole sign-off run
+  of that 10_eco passed every check that it finished (slack 57 of 57,
+  lvs, gatesim 24 of 24, mutants, crossings, ir, power, antenna,
+  parasitics) except one slew pin, u_sram_weight A_DIN[62] at 0.6044 ns
+  against 0.5952 ns, driven by a buf_8 about 400 um away, which the
+  rounds' rule for SRAM inputs left since it stops at buf_8; its clocks
+  check failed only on the two pending rows, which had nothing left under
+  them. It was stopped during DRC.
+- The top's rounds now size such a buf_8 to buf_16 (commit 2877241,
+  flow/fdc_top/eco_local.tcl). 9_eco and 10_eco were run again with it
+  from 8_eco in scratch folders, eight threads each, with the committed
+  scripts and the extraction of the new 9_eco from sign-off's parasitics
+  run, and put in the build folder with the top's renewed stamp: the
+  pin was read at 0.595 ns and its driver sized up, 62 cells changed and
+  119 nets rerouted in 9_eco; 10_eco changed no cell and rerouted the 36
+  trunk nets.
