@@ -253,7 +253,7 @@ were repaired (run top_eco9_trial, --only parasitics,electrical).
   its repairs. Partial sign-off (run top_clk_3_p7): setup -0.420 ns on
   7 endpoints, hold -0.123 ns at the typical corner, 13 slew and 5 load
   pins over, antennas pass.
-- 8_eco (eco2 on 7_eco's extraction): delay chains trimmed (23 buffers
+- 8_eco (eco2 on 7_eco's extraction): delay chains trimmed (29 buffers
   dropped), 34 port-register buffers in 9 runs (port registers within
   0.159 ns of the mean in the flow's reading), 1 clock sink mended.
   Partial sign-off (run top_clk_3_p8): setup -0.017 ns (1 endpoint),
