@@ -270,69 +270,50 @@ The findings are listed below.
 |      |                                  |          |                                  |                                        | routed engine      |
 |      |                                  |          |                                  |                                        | exists.            |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| C-4  | The routed top missed setup by   | major    | The delay bank capture registers | Top bench (12 runs, loop 2,333 and     | bench passing.     |
-|      | 1.428 ns on 56 endpoints: the    |          | are cleared at each sweep start, | block 640 cycles), coverage, mutants   | Timing open: the   |
-|      | delay bank select drove 266 fF   |          | so the read multiplexer is a     | and crossings (run h3_top), and the    | top with the new   |
-|      | across three banks and a buf_1   |          | plain OR without the select, and | top's setup after routing.             | RTL was routed     |
-|      | drove 316 fF on the way into the |          | the update registers X(n-3)      |                                        | only to 6_final    |
-|      | peak registers, and the MBIST    |          | before its magnitudes. The MBIST |                                        | (top_clk_1, setup  |
-|      | compare took one expected-bit    |          | compares each word with its own  |                                        | -5.271 ns before   |
-|      | register to all four SRAMs.      |          | low bits. The top's route stage  |                                        | any ECO round,     |
-|      | Placement estimates read nets    |          | repairs setup on global-route    |                                        | from an unbuffered |
-|      | that detour around the engines   |          | parasitics before detailed       |                                        | 597 fF MBIST net). |
-|      | 1.3 to 1.4 times short.          |          | routing.                         |                                        | top_clk_2          |
-|      |                                  |          |                                  |                                        | (851281a, engine   |
-|      |                                  |          |                                  |                                        | views of the       |
-|      |                                  |          |                                  |                                        | unrouted engine):  |
-|      |                                  |          |                                  |                                        | setup -0.382 ns at |
-|      |                                  |          |                                  |                                        | 6_final and +0.245 |
-|      |                                  |          |                                  |                                        | ns after the first |
-|      |                                  |          |                                  |                                        | ECO round, partial |
-|      |                                  |          |                                  |                                        | sign-off; hold     |
-|      |                                  |          |                                  |                                        | -0.167 ns at the   |
-|      |                                  |          |                                  |                                        | smp_tag ports,     |
-|      |                                  |          |                                  |                                        | open. After the    |
-|      |                                  |          |                                  |                                        | second ECO round   |
-|      |                                  |          |                                  |                                        | (8_eco) setup      |
-|      |                                  |          |                                  |                                        | +0.226 ns and hold |
-|      |                                  |          |                                  |                                        | +0.030 ns, met in  |
-|      |                                  |          |                                  |                                        | every mode and     |
-|      |                                  |          |                                  |                                        | corner (partial    |
-|      |                                  |          |                                  |                                        | sign-off, engine   |
-|      |                                  |          |                                  |                                        | views of the       |
-|      |                                  |          |                                  |                                        | unrouted engine).  |
+| C-4  | The routed top missed setup by   | major    | The delay bank capture registers | Top bench (12 runs, loop 2,333 and     | passing. Top       |
+|      | 1.428 ns on 56 endpoints: the    |          | are cleared at each sweep start, | block 640 cycles), coverage, mutants   | bench, coverage,   |
+|      | delay bank select drove 266 fF   |          | so the read multiplexer is a     | and crossings (run h3_top), and the    | mutants and        |
+|      | across three banks and a buf_1   |          | plain OR without the select, and | top's setup after routing.             | crossings          |
+|      | drove 316 fF on the way into the |          | the update registers X(n-3)      |                                        | (h3_top). Setup    |
+|      | peak registers, and the MBIST    |          | before its magnitudes. The MBIST |                                        | and hold met in    |
+|      | compare took one expected-bit    |          | compares each word with its own  |                                        | every mode and     |
+|      | register to all four SRAMs.      |          | low bits. The top's route stage  |                                        | corner at 10_eco   |
+|      | Placement estimates read nets    |          | repairs setup on global-route    |                                        | of top_clk_3 on    |
+|      | that detour around the engines   |          | parasitics before detailed       |                                        | the routed         |
+|      | 1.3 to 1.4 times short.          |          | routing.                         |                                        | engine's views     |
+|      |                                  |          |                                  |                                        | (whole sign-off    |
+|      |                                  |          |                                  |                                        | run, commit        |
+|      |                                  |          |                                  |                                        | f53262f); 7_eco    |
+|      |                                  |          |                                  |                                        | read -0.420 ns and |
+|      |                                  |          |                                  |                                        | 8_eco -0.017 ns    |
+|      |                                  |          |                                  |                                        | (partial           |
+|      |                                  |          |                                  |                                        | sign-off).         |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| C-5  | The top broke slew and load      | minor    | The top's clock stage repairs    | Sign-off's electrical and clocks       | open. At 6_final   |
-|      | limits: the tst_mode net at 3.62 |          | the tst_mode net once with its   | checks on the top's final stage.       | of top_clk_1 the   |
-|      | ns on four multiplexer selects   |          | constant lifted, buffers SRAM    |                                        | clock pin slew     |
-|      | and five diodes at the engine    |          | outputs whose net reaches past   |                                        | passes (117 ps)    |
-|      | inputs (every mode holds         |          | 150 um and SRAM inputs above 60% |                                        | and tst_mode is    |
-|      | tst_mode constant, so no repair  |          | of their slew limit beside the   |                                        | buffered, but 290  |
-|      | saw it), weight SRAM pins at     |          | pin, and mends clock sinks over  |                                        | slew and 82 load   |
-|      | 0.967 ns and 139.6 fF, a hold    |          | 0.2 ns at their driver. The ECO  |                                        | pins remain before |
-|      | buffer at 311.8 fF and seven     |          | rounds repair loads and slews    |                                        | the ECO rounds,    |
-|      | clock pins at 334 ps against 150 |          | again after hold repair.         |                                        | which were not     |
-|      | ps.                              |          |                                  |                                        | run. top_clk_2: 46 |
-|      |                                  |          |                                  |                                        | slew and 17 load   |
-|      |                                  |          |                                  |                                        | pins over at       |
-|      |                                  |          |                                  |                                        | 6_final, 20 and 5  |
-|      |                                  |          |                                  |                                        | after the first    |
-|      |                                  |          |                                  |                                        | ECO round (worst   |
-|      |                                  |          |                                  |                                        | the MBIST          |
-|      |                                  |          |                                  |                                        | read_stage1 net,   |
-|      |                                  |          |                                  |                                        | 411 fF); clock pin |
-|      |                                  |          |                                  |                                        | slew 147 ps,       |
-|      |                                  |          |                                  |                                        | passing; port skew |
-|      |                                  |          |                                  |                                        | 0.648 ns against   |
-|      |                                  |          |                                  |                                        | 0.5 ns, open.      |
-|      |                                  |          |                                  |                                        | After the second   |
-|      |                                  |          |                                  |                                        | ECO round: 2 slew  |
-|      |                                  |          |                                  |                                        | pins (0.6004 ns    |
-|      |                                  |          |                                  |                                        | against 0.5952     |
-|      |                                  |          |                                  |                                        | ns), 2 load pins   |
-|      |                                  |          |                                  |                                        | (363.3 fF), 4      |
-|      |                                  |          |                                  |                                        | clock pins at 163  |
-|      |                                  |          |                                  |                                        | ps; open.          |
+| C-5  | The top broke slew and load      | minor    | The top's clock stage repairs    | Sign-off's electrical and clocks       | open. top_clk_3 at |
+|      | limits: the tst_mode net at 3.62 |          | the tst_mode net once with its   | checks on the top's final stage.       | 10_eco (whole      |
+|      | ns on four multiplexer selects   |          | constant lifted, buffers SRAM    |                                        | sign-off run):     |
+|      | and five diodes at the engine    |          | outputs whose net reaches past   |                                        | clock pin slew and |
+|      | inputs (every mode holds         |          | 150 um and SRAM inputs above 60% |                                        | port skew pass in  |
+|      | tst_mode constant, so no repair  |          | of their slew limit beside the   |                                        | every mode and     |
+|      | saw it), weight SRAM pins at     |          | pin, and mends clock sinks over  |                                        | corner (port       |
+|      | 0.967 ns and 139.6 fF, a hold    |          | 0.2 ns at their driver. The ECO  |                                        | registers held to  |
+|      | buffer at 311.8 fF and seven     |          | rounds repair loads and slews    |                                        | the mean on the    |
+|      | clock pins at 334 ps against 150 |          | again after hold repair.         |                                        | second round's     |
+|      | ps.                              |          |                                  |                                        | extraction; clock  |
+|      |                                  |          |                                  |                                        | sinks mended       |
+|      |                                  |          |                                  |                                        | there), every slew |
+|      |                                  |          |                                  |                                        | pin passes, one    |
+|      |                                  |          |                                  |                                        | load pin over:     |
+|      |                                  |          |                                  |                                        | dly_mem_addr[6] of |
+|      |                                  |          |                                  |                                        | the spectrum delay |
+|      |                                  |          |                                  |                                        | at 305.3 fF        |
+|      |                                  |          |                                  |                                        | against 300 fF.    |
+|      |                                  |          |                                  |                                        | top_clk_2 at 8_eco |
+|      |                                  |          |                                  |                                        | had 2 slew and 2   |
+|      |                                  |          |                                  |                                        | load pins over,    |
+|      |                                  |          |                                  |                                        | port skew 0.551 ns |
+|      |                                  |          |                                  |                                        | and 4 clock pins   |
+|      |                                  |          |                                  |                                        | at 163 ps.         |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | C-6  | The engine's abstract carried no | minor    | The engine's view step writes    | check_antennas on the top's final DEF  | passing on the     |
 |      | antenna figures, so the top's    |          | ANTENNAGATEAREA and              | with the old and the new abstract (85  | top's final DEF of |
@@ -375,18 +356,25 @@ The findings are listed below.
 |      | route-and-finish code of the two |          | is flow/lib/eco_finish.tcl.      | fold.                                  | byte-identical     |
 |      | ECO rounds was duplicated.       |          |                                  |                                        | 9_eco database.    |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| C-10 | The engine read -0.115 ns at its | major    | Estimates scaled by 1.4 on       | rc_corr_1 (the same 6_final timed on   | top: passing its   |
-|      | tree stage and -2.278 ns at      |          | placement and 1.2 on global      | estimates at 1.0, 1.3 and 1.6 and on   | first ECO round's  |
-|      | sign-off after routing, and the  |          | routes (flow/lib/common.tcl);    | the extraction); each level laid out   | setup (top_clk_2   |
-|      | top -1.69 ns at placement and    |          | engine views written from        | again and judged at its tree stage,    | 7_eco, +0.245 ns,  |
-|      | -5.271 ns after routing: the     |          | sign-off's extraction at each    | global routes and a partial sign-off.  | partial). Engine:  |
-|      | flow's estimates, on the         |          | corner; reset trees sized up;    |                                        | open, its detailed |
-|      | platform's layer figures, read   |          | engine gate drivers; top SRAM    |                                        | routing did not    |
-|      | 1.3 to 1.6 times short of        |          | clock lead and engine pin        |                                        | converge           |
-|      | sign-off's extraction            |          | buffers; the flow mode leaves    |                                        | (engine_clk_2      |
-|      | (rc_corr_1), so repair before    |          | the test controls untimed.       |                                        | stopped at 267     |
-|      | routing saw almost none of the   |          |                                  |                                        | violations).       |
-|      | failing paths.                   |          |                                  |                                        |                    |
+| C-10 | The engine read -0.115 ns at its | major    | Estimates scaled by 1.4 on       | rc_corr_1 (the same 6_final timed on   | passing. Engine:   |
+|      | tree stage and -2.278 ns at      |          | placement and 1.2 on global      | estimates at 1.0, 1.3 and 1.6 and on   | SIGNOFF PASS at    |
+|      | sign-off after routing, and the  |          | routes (flow/lib/common.tcl);    | the extraction); each level laid out   | 10_eco of          |
+|      | top -1.69 ns at placement and    |          | engine views written from        | again and judged at its tree stage,    | engine_clk_3       |
+|      | -5.271 ns after routing: the     |          | sign-off's extraction at each    | global routes and a partial sign-off.  | (setup +0.082 ns,  |
+|      | flow's estimates, on the         |          | corner; reset trees sized up;    |                                        | hold +0.080 ns),   |
+|      | platform's layer figures, read   |          | engine gate drivers; top SRAM    |                                        | after the          |
+|      | 1.3 to 1.6 times short of        |          | clock lead and engine pin        |                                        | routability fix of |
+|      | sign-off's extraction            |          | buffers; the flow mode leaves    |                                        | row C-11. Top:     |
+|      | (rc_corr_1), so repair before    |          | the test controls untimed.       |                                        | setup and hold met |
+|      | routing saw almost none of the   |          |                                  |                                        | in every mode and  |
+|      | failing paths.                   |          |                                  |                                        | corner at 10_eco   |
+|      |                                  |          |                                  |                                        | of top_clk_3       |
+|      |                                  |          |                                  |                                        | (whole sign-off    |
+|      |                                  |          |                                  |                                        | run); 6_final read |
+|      |                                  |          |                                  |                                        | -1.973 ns before   |
+|      |                                  |          |                                  |                                        | the ECO rounds     |
+|      |                                  |          |                                  |                                        | (partial           |
+|      |                                  |          |                                  |                                        | sign-off).         |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | C-11 | The engine's detailed routing    | major    | Global placement caps the        | Placement density by 20 um bins before | passing.           |
 |      | did not converge on the closure  |          | density that its routability     | and after, and the engine laid out     | engine_clk_3       |

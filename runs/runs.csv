@@ -63,3 +63,4 @@ top_clk_3,2026-12-26,5c413e4,fdc_top,signoff_partial_6_final,-1.973,-21.4,-0.282
 top_clk_3,2026-12-26,5c413e4,fdc_top,signoff_partial_7_eco,-0.420,,-0.123,,0,
 top_eco9_trial,2026-12-26,7599725,fdc_top,signoff_parasitics_electrical_9_eco,,,,,,
 top_clk_3,2026-12-26,5c413e4,fdc_top,signoff_partial_8_eco,-0.017,-0.017,-0.037,,0,
+top_clk_3,2026-12-26,5c413e4,fdc_top,place,-1.874,-10.389,-5.454,,,5385885
