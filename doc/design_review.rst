@@ -236,39 +236,41 @@ The findings are listed below.
 |      |                                  |          | sign-off configuration. The RTL  | model.                                 |                    |
 |      |                                  |          | is unchanged.                    |                                        |                    |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| C-3  | Flat timing gave 6.80 ns of      | major    | The specification gives the 5.1  | Each level's part at its clock tree    | open after attempt |
-|      | insertion at the slow corner     |          | ns a budget (trunk 1.3 ns,       | stage (4_cts logs), and make           | 1 (runs/clock_stru |
-|      | against 5.1 ns, 3.25 ns of       |          | engine 3.4 ns, margin 0.4 ns)    | check-flat-timing on both final        | cture.rst): flat   |
-|      | arrival spread and 2.19 ns of    |          | and the 0.7 ns as the spread     | stages.                                | timing of both     |
-|      | skew on timed pairs against 0.7  |          | over every clk sink of both      |                                        | 6_final stages     |
-|      | ns. The engine's tree started at |          | levels. The engine takes clk at  |                                        | gives 7.67 ns      |
-|      | a corner pin 1,480 um from its   |          | the middle of its south edge,    |                                        | insertion and 2.61 |
-|      | far sinks, and neither level's   |          | its three gates stand at fixed   |                                        | ns spread          |
-|      | tree was built to a latency.     |          | places and its bank clock pins   |                                        | (flat_clk_1),      |
-|      |                                  |          | stay inside the tree's balance.  |                                        | engine sinks       |
-|      |                                  |          | The top's trunk runs along the   |                                        | within 5.71 ns.    |
-|      |                                  |          | band's north edge and up the     |                                        | Attempt 2 (runs/cl |
-|      |                                  |          | central channel on wide wires.   |                                        | osure_2.rst):      |
-|      |                                  |          |                                  |                                        | engine gate        |
-|      |                                  |          |                                  |                                        | drivers, SRAM      |
-|      |                                  |          |                                  |                                        | clocks 1.0 ns      |
-|      |                                  |          |                                  |                                        | ahead of the top's |
-|      |                                  |          |                                  |                                        | registers; the     |
-|      |                                  |          |                                  |                                        | engine's tree      |
-|      |                                  |          |                                  |                                        | stage keeps a 4.05 |
-|      |                                  |          |                                  |                                        | ns mean arrival    |
-|      |                                  |          |                                  |                                        | and 4.14 ns to its |
-|      |                                  |          |                                  |                                        | latest register,   |
-|      |                                  |          |                                  |                                        | and the top's      |
-|      |                                  |          |                                  |                                        | registers stand at |
-|      |                                  |          |                                  |                                        | 7.2 ns on          |
-|      |                                  |          |                                  |                                        | estimates          |
-|      |                                  |          |                                  |                                        | (top_clk_2), so    |
-|      |                                  |          |                                  |                                        | insertion stays    |
-|      |                                  |          |                                  |                                        | open; flat timing  |
-|      |                                  |          |                                  |                                        | not run, since no  |
-|      |                                  |          |                                  |                                        | routed engine      |
-|      |                                  |          |                                  |                                        | exists.            |
+| C-3  | Flat timing gave 6.80 ns of      | major    | The specification gives the 5.1  | Each level's part at its clock tree    | open. Attempt 1 (r |
+|      | insertion at the slow corner     |          | ns a budget (trunk 1.3 ns,       | stage (4_cts logs), and make           | uns/clock_structur |
+|      | against 5.1 ns, 3.25 ns of       |          | engine 3.4 ns, margin 0.4 ns)    | check-flat-timing on both final        | e.rst): 7.67 ns    |
+|      | arrival spread and 2.19 ns of    |          | and the 0.7 ns as the spread     | stages.                                | insertion and 2.61 |
+|      | skew on timed pairs against 0.7  |          | over every clk sink of both      |                                        | ns spread          |
+|      | ns. The engine's tree started at |          | levels. The engine takes clk at  |                                        | (flat_clk_1).      |
+|      | a corner pin 1,480 um from its   |          | the middle of its south edge,    |                                        | Attempt 2 (runs/cl |
+|      | far sinks, and neither level's   |          | its three gates stand at fixed   |                                        | osure_2.rst:       |
+|      | tree was built to a latency.     |          | places and its bank clock pins   |                                        | engine gate        |
+|      |                                  |          | stay inside the tree's balance.  |                                        | drivers, the top's |
+|      |                                  |          | The top's trunk runs along the   |                                        | SRAM clocks 1.0 ns |
+|      |                                  |          | band's north edge and up the     |                                        | ahead of its       |
+|      |                                  |          | central channel on wide wires.   |                                        | registers, port    |
+|      |                                  |          |                                  |                                        | registers held to  |
+|      |                                  |          |                                  |                                        | the mean),         |
+|      |                                  |          |                                  |                                        | measured on the    |
+|      |                                  |          |                                  |                                        | final stages of    |
+|      |                                  |          |                                  |                                        | engine_clk_3 and   |
+|      |                                  |          |                                  |                                        | top_clk_3 (runs/cl |
+|      |                                  |          |                                  |                                        | osure_3.rst):      |
+|      |                                  |          |                                  |                                        | insertion 6.877 ns |
+|      |                                  |          |                                  |                                        | and spread 2.203   |
+|      |                                  |          |                                  |                                        | ns at the slow     |
+|      |                                  |          |                                  |                                        | corner, skew on    |
+|      |                                  |          |                                  |                                        | pairs across the   |
+|      |                                  |          |                                  |                                        | boundary 1.389 ns; |
+|      |                                  |          |                                  |                                        | engine pins at     |
+|      |                                  |          |                                  |                                        | 1.94 to 2.18 ns    |
+|      |                                  |          |                                  |                                        | and engine sinks   |
+|      |                                  |          |                                  |                                        | within 6.21 ns.    |
+|      |                                  |          |                                  |                                        | The SRAM lead      |
+|      |                                  |          |                                  |                                        | alone exceeds the  |
+|      |                                  |          |                                  |                                        | 0.7 ns spread;     |
+|      |                                  |          |                                  |                                        | flat setup and     |
+|      |                                  |          |                                  |                                        | hold are met.      |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | C-4  | The routed top missed setup by   | major    | The delay bank capture registers | Top bench (12 runs, loop 2,333 and     | passing. Top       |
 |      | 1.428 ns on 56 endpoints: the    |          | are cleared at each sweep start, | block 640 cycles), coverage, mutants   | bench, coverage,   |
@@ -340,16 +342,21 @@ The findings are listed below.
 |      |                                  |          |                                  |                                        | databases of this  |
 |      |                                  |          |                                  |                                        | closure.           |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| C-8  | Flat timing showed hold -0.025   | minor    | The flat run takes its port      | make check-flat-timing, with a         | hold: passing      |
-|      | ns on smp_tag[1] at the fast     |          | reference from the register that | reference that reaches no register of  | (+0.136 ns on      |
-|      | corner, which the top's sign-off |          | sign-off picks for the top, the  | the top as the bad input.              | smp_tag[1], hold   |
-|      | run does not show, and setup     |          | mean over the top's own sinks,   |                                        | WNS +0.071 ns as   |
-|      | -0.126 ns on 3 endpoints across  |          | and falling-edge registers from  |                                        | in sign-off,       |
-|      | an engine pin.                   |          | their own edge.                  |                                        | top_p7_eco10 and   |
-|      |                                  |          |                                  |                                        | engine_eco_10).    |
-|      |                                  |          |                                  |                                        | Setup across the   |
-|      |                                  |          |                                  |                                        | boundary -0.126    |
-|      |                                  |          |                                  |                                        | ns: open.          |
+| C-8  | Flat timing showed hold -0.025   | minor    | The flat run takes its port      | make check-flat-timing, with a         | passing. make      |
+|      | ns on smp_tag[1] at the fast     |          | reference from the register that | reference that reaches no register of  | check-flat-timing  |
+|      | corner, which the top's sign-off |          | sign-off picks for the top, the  | the top as the bad input.              | on the final       |
+|      | run does not show, and setup     |          | mean over the top's own sinks,   |                                        | stages of          |
+|      | -0.126 ns on 3 endpoints across  |          | and falling-edge registers from  |                                        | engine_clk_3 and   |
+|      | an engine pin.                   |          | their own edge.                  |                                        | top_clk_3: setup   |
+|      |                                  |          |                                  |                                        | across the         |
+|      |                                  |          |                                  |                                        | boundary +0.336 ns |
+|      |                                  |          |                                  |                                        | and hold +0.089    |
+|      |                                  |          |                                  |                                        | ns, with the port  |
+|      |                                  |          |                                  |                                        | reference that     |
+|      |                                  |          |                                  |                                        | sign-off uses      |
+|      |                                  |          |                                  |                                        | (top_p7_eco10 had  |
+|      |                                  |          |                                  |                                        | -0.126 ns setup on |
+|      |                                  |          |                                  |                                        | 3 endpoints).      |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | C-9  | CI ran no coverage although the  | minor    | CI runs coverage at both levels. | CI, and the engine's 9_eco round run   | passing. The fold  |
 |      | RTL is frozen, and the           |          | The shared tail of both rounds   | with the scripts before and after the  | gave a             |

@@ -279,3 +279,106 @@ were repaired (run top_eco9_trial, --only parasitics,electrical).
   pin was read at 0.595 ns and its driver sized up, 62 cells changed and
   119 nets rerouted in 9_eco; 10_eco changed no cell and rerouted the 36
   trunk nets.
+
+The buf_16 rule was then found to make the pin worse (see section 10) and
+was replaced by a buffer beside the pin (commit f53262f); 9_eco and
+10_eco were run once more the same way, from 8_eco in scratch folders
+with the committed scripts, and put in the build folder with the top's
+renewed stamp. In that 9_eco the rule put a buf_8 beside three weight
+SRAM data pins (A_DIN[62] read at 0.595 ns); 62 cells changed and 120
+nets were rerouted. Sign-off's partial run on it (parasitics,
+electrical) found every slew pin within its limit and one load pin over,
+dly_mem_addr[6] of the spectrum delay at 305.3 fF. 10_eco, on that
+stage's extraction, changed no cell: its first load repair reported 11
+nets repaired with no cell resized and no buffer added, and its second
+stopped (RSZ-0074); why the first repaired nothing was not found.
+
+10. Top sign-off (run top_clk_3, stage 10_eco, commit f53262f)
+--------------------------------------------------------------
+
+A whole sign-off run on the 10_eco of the buf_16 rule was stopped during
+DRC once its electrical check showed A_DIN[62] at 0.8364 ns (the buf_16
+legalised 37 um further from the pin than the buf_8 had stood). The
+whole run on the final 10_eco (ten jobs, 58 minutes, 54 of them DRC):
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed
+   PASS  clocks       33 of 33 items passed
+   OPEN  electrical   25 of 28 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+         u_weight_sweep.u_spectrum_delay.dly_mem_addr[6]$_DFFE_PN0P_/Q 305.3 fF (at most 300)
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed, 3250 s
+   FAIL  levels       1 of 2 items passed
+         fail pending/*: nothing fails under the pending row fdc_top:levels:*: remove the row
+   FAIL  record       15 of 18 items passed
+         fail cell_area_um2: 6.9303e+05, recorded as 6.6726e+05 (within 1.33e+04)
+         fail excepted_endpoints: 962, recorded as 958 (within 0.02)
+         fail setup_slack_ns: 0.20447, recorded as -1.4281 (within 0.15)
+   SIGNOFF FAIL fdc_top (not signed off): 28 passed; failed: levels, record; open: electrical
+
+Every other check passed (design, size, structure, equiv, placement,
+bench, antenna, crossings, coverage, parasitics, corners, grid, macros,
+constrained, exceptions, sdc, gatesim, power, routing, ir, mutants, rtl,
+goals). Figures: setup +0.204 ns and hold +0.074 ns, the clk port
+registers within 0.231 ns of their mean (0 of 90 over), clock pin slew
+114 ps, static IR drop 0.39%, power 177.4 mW on the workload (153.8 mW
+of it in the macros). The pending row for levels was removed, and the
+moved figures were renewed by a partial run with --record (placement,
+slack, exceptions and levels, all passing; run top_clk_3_record). No
+whole run was made after those two changes, so the top's last whole
+verdict is the FAIL above, and with them it would stand OPEN on the one
+load pin.
+
+11. Own checks on both final stages (make signoff-checks, commit f53262f)
+-------------------------------------------------------------------------
+
+.. code-block:: text
+
+   PASS  check-scan-shift 10_eco/10_eco     (2 engine and 12 top chains, 0 mismatches)
+   pass  four-state fdc_engine, fdc_top
+   PASS  check-netlist-bist 10_eco/10_eco   (20 of 20 SRAMs pass)
+   pass  check-clock-gates                  (flat share 95.8% against at least 90%)
+   POWER PASS  idle / full load 8.2% (at most 15%), single branch / full load 77.5% (at most 80%)
+   SRAM_ENABLE idle PASS 0 of 20 SRAMs enabled; single branch PASS on u_eng_xb's banks
+   check-ir   fdc_engine PASS (1.04 mV, 0.09%); fdc_top PASS (4.71 mV VSS, 3.88 mV VDD)
+   TM2_SPACING PASS 0 violations, worst spacing 5.300 um
+   check-flat-timing: FAIL (33 items)
+
+Flat timing (both netlists with sign-off's extraction, slow corner):
+setup +0.082 ns and hold +0.121 ns (+0.074 ns at the fast corner), across
+the engines' boundary +0.336 ns and +0.682 ns (+0.089 ns fast). The clock
+targets fail: insertion 6.877 ns against 5.1 ns (latest sink
+dly_mem_wdata[24] of the spectrum delay), arrival spread 2.203 ns and
+skew on timed pairs 2.204 ns against 0.7 ns (earliest sink
+u_sram_delay0 A_CLK at 4.674 ns), 1.389 ns on pairs across the boundary.
+The engines' pins take clk at 1.94 to 2.18 ns and their latest sinks at
+5.97 to 6.21 ns. The earliest sinks are the top's SRAM clock pins, which
+its tree leads 1.0 ns ahead of the register mean since the SRAM read
+paths bind; that lead alone exceeds the 0.7 ns spread, and the
+specification's budget does not yet provide for it.
+
+12. Weaknesses and what was not done
+------------------------------------
+
+- The top is not signed off: one load pin at 305.3 fF, for which the
+  local round's load repair did nothing on sign-off's extraction, cause
+  not found.
+- The engine's 7_eco and 8_eco ran with eco_local.tcl before commits
+  146f3cc, cdecec3, 7599725 and 2877241, and its 9_eco and 10_eco before
+  7599725 and 2877241; each change adds or catches lines that those
+  rounds do not reach (the second load repair completed where it was
+  run; the engine has no net with a non-default rule and no level edit
+  file), so the stages were kept and their stamps renewed. The top's
+  final 9_eco and 10_eco were made in scratch folders with the
+  committed scripts and put in the build folder the same way. A clean
+  checkout rebuilds all of them from the scripts as committed.
+- duplicates --change since 4b2ffc0 reports the two worklist walks of
+  port_register_clock_pins in flow/lib/clock_pull.tcl and their shape in
+  flow/lib/rebuffer.tcl. They are not folded: clock_pull.tcl is an input
+  of both levels' tree and ECO stages, and rebuffer.tcl of placement, so
+  a fold reruns both levels from those stages.
+- Not run: a whole sign-off run of the top after the two record fixes,
+  make signoff from a clean checkout, make views and the release run of
+  the hand-off issue.

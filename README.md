@@ -10,64 +10,50 @@ levels: the transform engine `fdc_engine`, hardened once and placed four
 times, and the top level `fdc_top` with the weight sweep, slicer, sequencer,
 AHB-Lite registers, test access port, memory BIST and four single-port SRAMs.
 
-![Routed top level](runs/img/fdc_top_8_eco.png)
+![Routed top level](runs/img/fdc_top_10_eco.png)
 
-The picture shows the routed top level at its latest stage (8_eco of run
-top_clk_2, commit 851281a, the engines drawn as their abstracts): the four
+The picture shows the routed top level at its final stage (10_eco of run
+top_clk_3, commit f53262f, the engines drawn as their abstracts): the four
 engines in the north, the band with the top logic and its four SRAMs in
 the south, and the side margins that carry the engines' pins and clock
-trunks. The last complete run's final stage is in
-runs/img/fdc_top_10_eco.png (top_p7_eco10, commit e2c27f0).
+trunks. The engine's final stage is in runs/img/fdc_engine_10_eco.png
+(engine_clk_3).
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken through clock
-tree, routing, ECO rounds and GDS, and the sign-off command has run complete
-on both, in func, shift and mbist at the slow, typical and fast corners.
-Since then the closure work has changed the RTL of both levels and the flow
-and clock structure of both, and neither level has been laid out to its
-final stage on the changed design. The figures in the table therefore come
-from several sets of runs, and each row names its own.
+The design is **not signed off**: the engine is, the top is not.
 
-The last complete runs are engine_eco_10 (engine, stage 10_eco, commit
-5b09ae8) and top_p7_eco10 (top, stage 10_eco, commit e2c27f0). The engine
-passed every check but its mutant bar, which now passes (27 of 30) with a
-project model of the bank SRAM that can stick one read bit (run h1_model).
-The top ended OPEN with setup -1.428 ns, slew and load misses, clock pin
-slew and gate-level simulation open, and DRC, LVS, antennas, IR and
-crossings passing.
+- **fdc_engine: SIGNOFF PASS** at 10_eco of run engine_clk_3 (layout at
+  commit 482096c, ECO rounds to cdecec3, sign-off run at 5c413e4 with its
+  figures recorded in runs/signoff.csv): 29 checks pass, setup +0.082 ns
+  and hold +0.080 ns over func, shift and mbist at the three corners, DRC
+  and LVS clean, port skew 0.487 ns, static IR drop 0.087%.
+- **fdc_top: not signed off** at 10_eco of run top_clk_3 (commit
+  f53262f). Its whole sign-off run passes setup and hold in every mode
+  and corner, clocks (port skew and clock pin slew included), LVS,
+  antennas, IR, power, gate-level simulation, crossings, mutants and
+  coverage and DRC (862 rules; the engines as black boxes checked in their
+  own run, the kit's SRAMs as black boxes). It is open on one load pin:
+  dly_mem_addr[6] of the spectrum delay drives 305.3 fF against 300 fF at
+  the slow corner (signoff/pending). The whole run (54 minutes of it DRC)
+  otherwise ended FAIL on two records of the project: the pending row for
+  levels, which had nothing left under it and is removed, and the recorded
+  figures, which had moved from those of top_p7_eco10 and were renewed
+  by a partial run with --record (placement, slack, exceptions, levels:
+  all pass). No whole run was made after that.
+- **Flat timing** across both levels (make check-flat-timing): setup and
+  hold met within and across the engines' boundary (+0.082 ns and +0.074
+  ns; across it +0.336 ns and +0.089 ns), but the clock targets of finding
+  3 stay open: insertion 6.877 ns against 5.1 ns and an arrival spread of
+  2.203 ns against 0.7 ns at the slow corner. The top's SRAM clocks lead
+  its registers by about 1 ns by design (their read paths bind), which
+  alone puts the spread above 0.7 ns; the specification's budget and the
+  SRAM lead are not yet reconciled.
 
-The closure changes of the RTL and the first clock attempt are rows C-1 to
-C-9 of doc/design_review.rst and runs/clock_structure.rst. The second
-closure attempt (runs/closure_2.rst, commits f75d6ac to 851281a) changed
-the flow after a comparison showed that placement estimates read 1.4 times
-short of sign-off's extraction (row C-10): estimates are scaled to
-sign-off's extraction, the engine's three clock gates drive through a
-buffer beside them, reset trees are sized up, the top's SRAMs are clocked
-1.0 ns ahead of its registers, every far engine pin gets a buffer at the
-pin, and the flow mode leaves the test controls untimed as every sign-off
-mode does. Where that left the two levels at the landing:
-
-- The engine (engine_clk_2) reached its tree stage at -0.842 ns on the
-  scaled estimates (reset recovery now passing), but its detailed routing
-  did not converge: 267 violations were left after 16 iterations and
-  3 h 20 min, and the run was stopped. Its band between the banks is
-  placed at full density, and no routed engine exists on the closure
-  design.
-- The top (top_clk_2) was laid out on the engine's tree-stage views. After
-  its second ECO round (8_eco) it meets setup (+0.226 ns) and hold
-  (+0.030 ns) in every mode and corner and passes antennas; 2 SRAM data
-  pins break their slew limit by up to 5 ps and 2 outputs their load
-  limit (363.3 fF against 300 fF), and the clock check fails on port skew
-  (0.551 ns against 0.5 ns) and on 4 clock pins at 163 ps against 150 ps.
-  After its first round (7_eco) setup was met and hold missed by 0.167 ns.
-  These are partial sign-off runs (parasitics, slack, clocks, electrical,
-  antennas); DRC, LVS, IR, power and the function checks were not run on
-  them, and every figure rests on views of an unrouted engine. Its first
-  local round (9_eco) kept setup and hold (+0.228 and +0.083 ns) and left
-  one slew and one load pin, but three of the top's clock trunk nets came
-  out of it with no or partial parasitics (a possible open), so 8_eco
-  stays the stage of record and 10_eco was not run.
+How the engine came to route and close, and the top's last rounds, are in
+runs/closure_3.rst (review row C-11). Earlier attempts are in
+runs/closure_2.rst and runs/clock_structure.rst, and the changes after
+RTL freeze in rows C-1 to C-10 of doc/design_review.rst.
 
 Open items, each with its cause, are listed in `signoff/pending`.
 
@@ -79,39 +65,40 @@ run and commit that produced it.
 | Throughput, one block per branch | 640 cycles | 640 (bench_block_cycles) | sign-off bench in engine_eco_10 (5b09ae8) and top_p7_eco10 (e2c27f0); h3_top (18d1ee2) |
 | Error spectrum after the last sample | 2,400 cycles | 2,333 (bench_loop_cycles), one sample per 5 cycles | same |
 | Bit-exact output against the model | every symbol | every run of both benches; 12,800 symbols in `make bench-long` | `make test` at 50a8c7e (32 passed); h3_top (18d1ee2) |
-| Engine placed setup WNS, slow, 5% OCV | -0.375 ns | -0.014 ns (flow mode) | engine_route_2 placement (2b344d6); engine_clk_1 placement +0.079 ns (e826b4d); engine_clk_2 placement -0.004 ns on estimates scaled to sign-off's extraction (f75d6ac) |
-| Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | +0.050 ns | top_place_7 (80b7ebd); top_clk_1 placement -1.690 ns on the engines' rst_n pins (4d22849); top_clk_2 placement -1.961 ns on scaled estimates and the engine's tree-stage views (851281a) |
-| Engine setup / hold after routing, all modes and corners | 0 ns | +0.044 ns / +0.081 ns | engine_eco_10 (5b09ae8); engine_clk_1 partial sign-off of 6_final, -2.278 / -0.034 ns (e826b4d); engine_clk_2 (7cdd98d): detailed routing stopped unfinished, no routed engine on the closure design |
-| Top setup / hold after routing, all modes and corners | 0 ns | -1.428 ns / +0.050 ns, setup open; on the closure RTL -5.271 / -0.742 ns at 6_final of top_clk_1; +0.245 / -0.167 ns after the first ECO round of top_clk_2 and +0.226 / +0.030 ns after its second (partial sign-off, engine views of the unrouted engine) | top_p7_eco10 (e2c27f0); top_clk_1 (4d22849); top_clk_2 7_eco and 8_eco (851281a) |
-| Clock pin slew, typical corner | 150 ps | 334 ps on 7 pins, open; 117 ps at 6_final on the closure flow; 147 ps after the first ECO round of top_clk_2, 163 ps on 4 pins after its second, open | top_p7_eco10 (e2c27f0); top_clk_1 (4d22849); top_clk_2 7_eco and 8_eco (851281a) |
-| Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 6.80 ns slow, open; 7.67 ns with the clock redesign (engine sinks within 5.71 ns), open | `make check-flat-timing` on top_p7_eco10 (e2c27f0) and engine_eco_10 (5b09ae8); flat_clk_1 on both 6_final stages (4d22849) |
-| Skew across the hierarchy (flat) | 0.7 ns | 3.25 ns arrival spread, 2.19 ns on timed pairs (slow), open; 2.61 ns and 1.96 ns with the clock redesign, open; flat hold met with sign-off's port reference (+0.071 ns) | same; hold with sign-off's reference: check on top_p7_eco10 and engine_eco_10 (50a8c7e) |
-| Static IR drop, engine share at full load | 0.6% | 0.08% | engine_eco_10 (5b09ae8) |
-| Static IR drop, top share at full load | 1.0% | 0.38% VSS, 0.32% VDD | top_p7_eco10 (e2c27f0) |
-| Idle and single-branch standard-cell power | 15%, 80% of full load | 8.4% and 77.4% | `make check-power` on the 10_eco netlists of engine_eco_10 and top_p7_eco10 (e2c27f0) |
-| Flip-flops behind a clock gate | 90% | 95.8% (engine 99.9%, top 87.3%) | same |
-| DRC | clean | engine 0; top 0 (862 rules, the engines as black boxes checked in their own run; density not checked) | engine_eco_10 (5b09ae8), top_p7_eco10 (e2c27f0) |
-| LVS | clean | engine pass; top pass | engine_eco_10 (5b09ae8), top_p7_eco10 (e2c27f0) |
-| TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um | `make check-tm2` on the 10_eco GDS of top_p7_eco10 (efa9c56) |
-| No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks | `make check-sram-enable` on the 10_eco netlists of engine_eco_10 and top_p7_eco10 (efa9c56) |
-| Die area (outline at RTL freeze) | engine 1,110,418 um2, top 9,880,461 um2 | 1,480.32 x 750.12 um and 3,849.60 x 2,566.62 um, at the goal | engine_eco_10 (5b09ae8), top_p7_eco10 (e2c27f0) |
-| Antennas | clean | engine 0 nets; top 0 nets; the engine abstract now carries antenna areas (0 violations on the top's final DEF with it) | engine_eco_10 (5b09ae8), top_p7_eco10 (e2c27f0); abstract check at 6d536c1 |
-| Scan shift through every chain (DR-3) | pass | pass, 2 engine and 12 top chains | `make check-scan-shift` on the 10_eco netlists of engine_eco_10 and top_p7_eco10 (e2c27f0) |
-| Four-state, control outputs after reset | no X | none at either level | `make check-four-state`, same netlists (e2c27f0) |
-| Memory BIST on all 20 SRAMs, final netlists | pass | pass (flat top with engine netlists) | `make check-netlist-bist`, same netlists (e2c27f0) |
-| Gate-level simulation of the benches | pass | engine pass; top pass, all 24 runs from three random starts and all ones on the synthesized and 6_final netlists with the engine fix (11 runs on each netlist failed before it) | engine_eco_10 (5b09ae8); top_gatesim_clk1 on top_clk_1 (e826b4d) |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top pass (26 of 30, 14 of 20); engine pass (27 of 30, 18 of 20) | h3_top (18d1ee2), eng_rtl_sampled (e826b4d) |
+| Engine placed setup WNS, slow, 5% OCV | -0.375 ns | +0.034 ns on estimates scaled to sign-off's extraction | engine_clk_3 placement (482096c); earlier engine_route_2 -0.014 ns (2b344d6), engine_clk_2 -0.004 ns (f75d6ac) |
+| Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | -1.874 ns on scaled estimates (flow mode), open at placement; met after routing and ECO | top_clk_3 placement (5c413e4); top_place_7 +0.050 ns on the platform's figures (80b7ebd) |
+| Engine setup / hold after routing, all modes and corners | 0 ns | +0.082 ns / +0.080 ns | engine_clk_3 10_eco, SIGNOFF PASS (sign-off run at 5c413e4) |
+| Top setup / hold after routing, all modes and corners | 0 ns | +0.204 ns / +0.074 ns, met in every mode and corner; 6_final -1.973 / -0.282 ns before the ECO rounds | top_clk_3 10_eco, whole sign-off run (f53262f); 6_final partial (5c413e4) |
+| Clock pin slew, typical corner | 150 ps | passing at both levels (engine 106 ps); top passing in every mode and corner | engine_clk_3 (5c413e4), top_clk_3 10_eco (f53262f) |
+| Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 6.877 ns slow, open (latest: a spectrum delay register; engine sinks within 6.21 ns, engine pins at 1.94 to 2.18 ns) | `make check-flat-timing` on engine_clk_3 and top_clk_3 10_eco (f53262f) |
+| Skew across the hierarchy (flat) | 0.7 ns | 2.203 ns arrival spread and 2.204 ns on timed pairs (slow), open, from the SRAM clocks led 1 ns ahead of the registers (earliest sink u_sram_delay0 A_CLK at 4.674 ns); 1.389 ns on pairs across the boundary; flat setup +0.082 ns and hold +0.074 ns met, across the boundary +0.336 ns and +0.089 ns | same |
+| Static IR drop, engine share at full load | 0.6% | 0.087% (1.04 mV) | engine_clk_3 sign-off (5c413e4); `make check-ir` 0.09% |
+| Static IR drop, top share at full load | 1.0% | 0.39% VSS, 0.32% VDD | `make check-ir` on top_clk_3 10_eco (f53262f) |
+| Idle and single-branch standard-cell power | 15%, 80% of full load | 8.2% and 77.5% | `make check-power` on the 10_eco netlists of engine_clk_3 and top_clk_3 (f53262f) |
+| Flip-flops behind a clock gate | 90% | 95.8% | same |
+| DRC | clean | engine 0; top 0 (862 rules, the engines as black boxes checked in their own run, the kit's SRAMs as black boxes; density not checked) | engine_clk_3 (5c413e4), top_clk_3 10_eco (f53262f) |
+| LVS | clean | engine pass; top pass | engine_clk_3 (5c413e4), top_clk_3 (f53262f) |
+| TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um | `make check-tm2` on top_clk_3 10_eco (f53262f) |
+| No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks | `make check-sram-enable` on the 10_eco netlists of engine_clk_3 and top_clk_3 (f53262f) |
+| Die area (outline at RTL freeze) | engine 1,110,418 um2, top 9,880,461 um2 | 1,480.32 x 750.12 um and 3,849.60 x 2,566.62 um, at the goal | engine_clk_3, top_clk_3 |
+| Antennas | clean | engine 0 nets; top 0 nets (the engine abstract carries antenna areas for 147 pins) | engine_clk_3 (5c413e4), top_clk_3 (f53262f) |
+| Scan shift through every chain (DR-3) | pass | pass, 2 engine and 12 top chains | `make check-scan-shift` on the 10_eco netlists of engine_clk_3 and top_clk_3 (f53262f) |
+| Four-state, control outputs after reset | no X | no X at either level | `make check-four-state`, same netlists |
+| Memory BIST on all 20 SRAMs, final netlists | pass | pass (flat top with engine netlists) | `make check-netlist-bist`, same netlists |
+| Gate-level simulation of the benches | pass | engine pass (22 of 22 items); top pass (24 of 24 items) | engine_clk_3 (5c413e4), top_clk_3 (f53262f) |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top pass (26 of 30, 14 of 20); engine pass (27 of 30, 18 of 20) | top_clk_3 sign-off (f53262f), engine_clk_3 sign-off (5c413e4) |
 | Line and branch coverage | 90% | top 97.7% / 97.0%, engine 100% / 100% | same |
-| Engine size | 17,000 planned | 34,688 cells synthesized, 22,658 logic cells, two butterfly units (specification, Size) | flow synthesis at 50a8c7e |
-| Top size | 16,000 planned | 41,322 cells synthesized, 28,267 logic cells | flow synthesis at 50a8c7e |
+| Engine size | 17,000 planned | 32,026 cells synthesized (24,516 logic cells and 1,842 registers by sign-off's count), two butterfly units | engine_clk_3 sign-off (5c413e4) |
+| Top size | 16,000 planned | 41,322 cells synthesized (32,902 logic cells and 3,611 registers by sign-off's count) | top_clk_3 sign-off (f53262f) |
 
-The project's own checks ran on the final netlists of the last complete
-runs (engine 10_eco, top 10_eco, commit e2c27f0, and the two new checks at
-commit efa9c56); all pass but flat timing. None has run yet on the
-databases of the closure runs. Open items, each with its cause, are listed
-in `signoff/pending`, `doc/design_review.rst` and the run records in
-`runs/` (clock_structure.rst, top_closure_1.rst, top_eco.rst,
-gatesim_trace.rst).
+The project's own checks (make signoff-checks) ran on the final stages of
+engine_clk_3 and top_clk_3 (commit f53262f): scan shift, four-state,
+netlist BIST, power ratios and gated flip-flops, SRAM enables, IR and
+TopMetal2 spacing pass; flat timing meets setup and hold within and across
+the boundary but fails the clock targets (insertion 6.877 ns against
+5.1 ns, spread 2.203 ns against 0.7 ns). Open items, each with its cause,
+are listed in `signoff/pending`, `doc/design_review.rst` and the run
+records in `runs/` (closure_3.rst for these runs).
 
 ## RTL freeze
 
