@@ -64,3 +64,7 @@ top_clk_3,2026-12-26,5c413e4,fdc_top,signoff_partial_7_eco,-0.420,,-0.123,,0,
 top_eco9_trial,2026-12-26,7599725,fdc_top,signoff_parasitics_electrical_9_eco,,,,,,
 top_clk_3,2026-12-26,5c413e4,fdc_top,signoff_partial_8_eco,-0.017,-0.017,-0.037,,0,
 top_clk_3,2026-12-26,5c413e4,fdc_top,place,-1.874,-10.389,-5.454,,,5385885
+engine_clk_3,2026-12-26,5c413e4,fdc_engine,signoff,0.082,0.000,0.080,,0,448580
+top_clk_3,2026-12-26,f53262f,fdc_top,signoff,0.204,0.000,0.074,,0,693030
+top_clk_3_record,2026-12-26,f53262f,fdc_top,signoff_record_partial,0.204,0.000,0.074,,,693030
+flat_clk_3,2026-12-26,f53262f,flat,check_flat_timing,0.082,0.000,0.074,,,
