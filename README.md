@@ -31,7 +31,7 @@ The design is **not signed off**: the engine is, the top is not.
 - **fdc_top: not signed off** at 10_eco of run top_clk_3 (commit
   f53262f). Its whole sign-off run passes setup and hold in every mode
   and corner, clocks (port skew and clock pin slew included), LVS,
-  antennas, IR, power, gate-level simulation, crossings, mutants and
+  antennas, IR, power, gate-level simulation, crossings, mutants,
   coverage and DRC (862 rules; the engines as black boxes checked in their
   own run, the kit's SRAMs as black boxes). It is open on one load pin:
   dly_mem_addr[6] of the spectrum delay drives 305.3 fF against 300 fF at
@@ -62,7 +62,7 @@ run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, one block per branch | 640 cycles | 640 (bench_block_cycles) | sign-off bench in engine_eco_10 (5b09ae8) and top_p7_eco10 (e2c27f0); h3_top (18d1ee2) |
+| Throughput, one block per branch | 640 cycles | 640 (bench_block_cycles) | sign-off bench in engine_clk_3 (5c413e4) and top_clk_3 (f53262f) |
 | Error spectrum after the last sample | 2,400 cycles | 2,333 (bench_loop_cycles), one sample per 5 cycles | same |
 | Bit-exact output against the model | every symbol | every run of both benches; 12,800 symbols in `make bench-long` | `make test` at 50a8c7e (32 passed); h3_top (18d1ee2) |
 | Engine placed setup WNS, slow, 5% OCV | -0.375 ns | +0.034 ns on estimates scaled to sign-off's extraction | engine_clk_3 placement (482096c); earlier engine_route_2 -0.014 ns (2b344d6), engine_clk_2 -0.004 ns (f75d6ac) |
