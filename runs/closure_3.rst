@@ -382,3 +382,18 @@ specification's budget does not yet provide for it.
 - Not run: a whole sign-off run of the top after the two record fixes,
   make signoff from a clean checkout, make views and the release run of
   the hand-off issue.
+
+13. Runs that failed or were stopped
+------------------------------------
+
+Each has a row in runs/runs.csv and is described above:
+engine_gr_adjust_probe (global-route layer adjustments, section 1: the
+platform's figures gave 2,178 overflows, region adjustments were not
+trusted), engine_blockage_probe (soft blockage, placement diverged),
+engine_grt_place_probe (placement with -routability_use_grt, crashed),
+the first 9_eco of engine_clk_3 (stopped on RSZ-0074, section 5),
+top_clk_3_first10 (whole sign-off run of the first 10_eco, one slew pin
+at 0.6044 ns, stopped during DRC, section 9) and top_clk_3_buf16 (whole
+sign-off run of the buf_16 rule's 10_eco, A_DIN[62] at 0.8364 ns,
+stopped during DRC, section 10). The slack figures of the two stopped top
+runs are those their slack checks printed before they were stopped.

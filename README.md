@@ -80,7 +80,7 @@ run and commit that produced it.
 | LVS | clean | engine pass; top pass | engine_clk_3 (5c413e4), top_clk_3 (f53262f) |
 | TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um | `make check-tm2` on top_clk_3 10_eco (f53262f) |
 | No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks | `make check-sram-enable` on the 10_eco netlists of engine_clk_3 and top_clk_3 (f53262f) |
-| Die area (outline at RTL freeze) | engine 1,110,418 um2, top 9,880,461 um2 | 1,480.32 x 750.12 um and 3,849.60 x 2,566.62 um, at the goal | engine_clk_3, top_clk_3 |
+| Die area (outline at RTL freeze) | engine 1,110,418 um2, top 9,880,461 um2 | 1,480.32 x 750.12 um and 3,849.60 x 2,566.62 um, at the goal | engine_clk_3 (5c413e4), top_clk_3 (f53262f) |
 | Antennas | clean | engine 0 nets; top 0 nets (the engine abstract carries antenna areas for 147 pins) | engine_clk_3 (5c413e4), top_clk_3 (f53262f) |
 | Scan shift through every chain (DR-3) | pass | pass, 2 engine and 12 top chains | `make check-scan-shift` on the 10_eco netlists of engine_clk_3 and top_clk_3 (f53262f) |
 | Four-state, control outputs after reset | no X | no X at either level | `make check-four-state`, same netlists |
