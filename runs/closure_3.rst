@@ -395,5 +395,5 @@ the first 9_eco of engine_clk_3 (stopped on RSZ-0074, section 5),
 top_clk_3_first10 (whole sign-off run of the first 10_eco, one slew pin
 at 0.6044 ns, stopped during DRC, section 9) and top_clk_3_buf16 (whole
 sign-off run of the buf_16 rule's 10_eco, A_DIN[62] at 0.8364 ns,
-stopped during DRC, section 10). The slack figures of the two stopped top
-runs are those their slack checks printed before they were stopped.
+stopped during DRC, section 10). Both passed their slack check (57 of 57
+items); their slack figures were not read before they were stopped.

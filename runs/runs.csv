@@ -72,5 +72,5 @@ engine_gr_adjust_probe,2026-12-26,4b2ffc0,fdc_engine,global_route_probe,,,,2178,
 engine_blockage_probe,2026-12-26,4b2ffc0,fdc_engine,global_place_failed,,,,,,
 engine_grt_place_probe,2026-12-26,4b2ffc0,fdc_engine,global_place_crashed,,,,,,
 engine_clk_3,2026-12-26,146f3cc,fdc_engine,eco_local_9_eco_stopped,,,,,,
-top_clk_3_buf16,2026-12-26,2877241,fdc_top,signoff_stopped_in_drc,0.204,0.000,0.074,,,
-top_clk_3_first10,2026-12-26,7599725,fdc_top,signoff_stopped_in_drc,0.204,0.000,0.074,,,
+top_clk_3_buf16,2026-12-26,2877241,fdc_top,signoff_stopped_in_drc,,,,,,
+top_clk_3_first10,2026-12-26,7599725,fdc_top,signoff_stopped_in_drc,,,,,,
