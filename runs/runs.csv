@@ -74,3 +74,9 @@ engine_grt_place_probe,2026-12-26,4b2ffc0,fdc_engine,global_place_crashed,,,,,,
 engine_clk_3,2026-12-26,146f3cc,fdc_engine,eco_local_9_eco_stopped,,,,,,
 top_clk_3_buf16,2026-12-26,2877241,fdc_top,signoff_stopped_in_drc,,,,,,
 top_clk_3_first10,2026-12-26,7599725,fdc_top,signoff_stopped_in_drc,,,,,,
+engine_clk3_p0,2026-12-26,4e11b5b,fdc_engine,cts_probe,-2.346,,-0.948,,,
+engine_clk3_p1,2026-12-26,4e11b5b,fdc_engine,cts_probe,-2.625,,-1.103,,,
+engine_clk3_p2,2026-12-26,4e11b5b,fdc_engine,cts_probe,-2.175,,-1.599,,,
+engine_clk3_p3,2026-12-26,4e11b5b,fdc_engine,cts_probe,-2.346,,-0.948,,,
+engine_clk3_p4,2026-12-26,4e11b5b,fdc_engine,cts_probe,-2.346,,-0.948,,,
+top_load_fix,2026-12-26,4e11b5b,fdc_top,10_eco_partial_signoff,0.204,0.000,0.080,,0,
