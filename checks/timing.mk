@@ -102,3 +102,43 @@ $(FLAT_DEV)/%.spef: $(FLAT_DEV)/%.def checks/timing/estimate_spef.tcl
 check-flat-timing-dev: export FLAT_DEVELOPMENT = 1
 check-flat-timing-dev: $(FLAT_DEV_TOP).spef $(FLAT_DEV_ENG).spef
 	$(call flat_sessions,$(FLAT_DEV)/run_$(FLAT_STAGE_TOP)_$(FLAT_STAGE_ENGINE),$(FLAT_DEV_TOP).v,$(FLAT_DEV_ENG).v,$(FLAT_DEV_TOP).spef,$(FLAT_DEV_ENG).spef)
+
+# -----------------------------------------------------------------------------
+# Engine timing model against flat timing
+# -----------------------------------------------------------------------------
+
+ENGINE_MODEL_DIR              := $(FLAT_DIR)/engine_model
+ENGINE_MODEL_SDC              ?= flow/fdc_top/func.sdc
+ENGINE_MODEL_TOP_NETLIST      ?= $(call flat_netlist,fdc_top)
+ENGINE_MODEL_ENGINE_NETLIST   ?= $(call flat_netlist,fdc_engine)
+ENGINE_MODEL_TOP_SPEF_slow    ?= build/signoff/fdc_top/parasitics/$(FLAT_SPEF_slow).spef
+ENGINE_MODEL_TOP_SPEF_fast    ?= build/signoff/fdc_top/parasitics/$(FLAT_SPEF_fast).spef
+ENGINE_MODEL_ENGINE_SPEF_slow ?= build/signoff/fdc_engine/parasitics/$(FLAT_SPEF_slow).spef
+ENGINE_MODEL_ENGINE_SPEF_fast ?= build/signoff/fdc_engine/parasitics/$(FLAT_SPEF_fast).spef
+
+# The engine's Liberty models as the top's sign-off reads them
+ENGINE_MODEL_LIB_slow         ?= build/fdc_engine/views/fdc_engine_slow.lib
+ENGINE_MODEL_LIB_fast         ?= build/fdc_engine/views/fdc_engine_fast.lib
+
+# $(1) flat or model, $(2) slow or fast
+define engine_model_session
+	@echo "engine model: $(1) $(2)"
+	@ENGINE_MODEL_VIEW=$(1) ENGINE_MODEL_CORNER=$(2) ENGINE_MODEL_OUT=$(ENGINE_MODEL_DIR)/$(1)_$(2).tsv \
+	ENGINE_MODEL_SDC=$(ENGINE_MODEL_SDC) ENGINE_MODEL_TOP_NETLIST=$(ENGINE_MODEL_TOP_NETLIST) \
+	ENGINE_MODEL_TOP_SPEF=$(ENGINE_MODEL_TOP_SPEF_$(2)) ENGINE_MODEL_ENGINE_NETLIST=$(ENGINE_MODEL_ENGINE_NETLIST) \
+	ENGINE_MODEL_ENGINE_SPEF=$(ENGINE_MODEL_ENGINE_SPEF_$(2)) ENGINE_MODEL_ENGINE_LIB=$(ENGINE_MODEL_LIB_$(2)) \
+	$(STA) -no_splash -no_init -threads $(FLAT_THREADS) -exit checks/timing/engine_model.tcl \
+	    > $(ENGINE_MODEL_DIR)/$(1)_$(2).log 2>&1 || { tail -n 20 $(ENGINE_MODEL_DIR)/$(1)_$(2).log; exit 1; }
+endef
+
+.PHONY: check-engine-model
+
+# Func mode only, setup at the slow corner and hold at the fast one
+check-engine-model:
+	@mkdir -p $(ENGINE_MODEL_DIR)
+	@rm -f $(ENGINE_MODEL_DIR)/*.tsv $(ENGINE_MODEL_DIR)/*.part $(ENGINE_MODEL_DIR)/*.log $(ENGINE_MODEL_DIR)/*.sdc $(ENGINE_MODEL_DIR)/summary.txt
+	$(call engine_model_session,flat,slow)
+	$(call engine_model_session,model,slow)
+	$(call engine_model_session,flat,fast)
+	$(call engine_model_session,model,fast)
+	$(TCLSH) checks/timing/engine_model_summary.tcl $(ENGINE_MODEL_DIR)

@@ -170,3 +170,14 @@ views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_views.
 	    echo "== $(HANDOFF_DIR)/$$level"; \
 	    cat $(HANDOFF_DIR)/$$level/$${level}_views.txt; \
 	done
+
+# -----------------------------------------------------------------------------
+# Pin tables of the integration notes
+# -----------------------------------------------------------------------------
+
+# doc/pin_order.rst is committed, so it is written only on request, from
+# the views of the final stages.
+.PHONY: pin-tables
+pin-tables: views
+	$(PYTHON) flow/lib/pin_table.py doc/pin_order.rst \
+	    $(foreach level,$(HANDOFF_LEVELS),$(level) $(HANDOFF_DIR)/$(level)/$(level)_pins.csv)
