@@ -18,8 +18,8 @@ the budget, so nothing of it went into the flow.
 ----------------------------------
 
 The clock paths below were read on engine_clk_3's 10_eco with sign-off's
-slow extraction. Register and bank clock pins arrive at 3.94 ns on average
-(1,885 pins, 3.75 to 4.47 ns). The tree builder pads every branch to its
+slow extraction. Register and bank clock pins arrive at 3.96 ns on average
+(1,850 pins, 3.70 to 4.47 ns). The tree builder pads every branch to its
 deepest one with runs of delay buffers. The datapath branch carries nine of
 them (0.92 ns) ahead of its register tree, and the ungated root branch 26
 (2.35 ns).
@@ -56,6 +56,10 @@ of their own beside each RTL gate
 engine_clk3_p2, -no_insertion_delay         0.85     3.81     5.80     0
 engine_clk3_p3, -balance_levels             4.00     4.23     4.66     217
 engine_clk3_p4, -delay_buffer_derate 0.0    4.00     4.23     4.66     217
+engine_clk3_p5, p0 with every delay buffer  1.23     3.67     4.88     0
+bypassed after the build
+engine_clk3_p6, p1 with every delay buffer  1.23     3.72     5.03     0
+bypassed after the build
 ==========================================  =======  =======  =======  =====
 
 - p1 took the leaf gates off the large gated trees, so that their clock
@@ -68,6 +72,12 @@ engine_clk3_p4, -delay_buffer_derate 0.0    4.00     4.23     4.66     217
   gate itself is no longer led, so its clock pin arrives at 2.31 ns
   against 1.57 ns in p0.
 - p3 and p4 gave the same tree as p0, to the buffer.
+- p5 and p6 keep the trees of p0 and p1 but bypass the builder's delay
+  buffers, to show the depth of the trees themselves. Most of the 1,111
+  datapath registers still arrive at 3.75 to 4.25 ns, about 2 ns after the
+  datapath gate's driver, and the registers behind the large leaf gates
+  later still. The datapath's own tree, not the padding, sets the engine's
+  latency.
 
 3. Result
 ---------
@@ -76,13 +86,13 @@ No probe brought the engine's part within its 3.4 ns budget, and none
 came near the 3.0 ns that the measured trunk leaves. The stock tree
 builder, with three levels of clock gate from the engine's clk pin to a
 leaf register and the Liberty fanout limit of 8 on every level, brings
-most registers to 4.0 ns at the tree stage without its balance (p2) and
-all of them to 4.0 ns or later with it. Tree-stage estimates read about
-0.3 ns above sign-off's extraction here (4.23 ns against 3.94 ns mean for
-the flow's tree). Meeting the clock targets needs a
-tree built by the flow itself, level by level, with the leaf gates cloned
-beside their registers and the branches balanced by hand. That was not
-attempted, and neither level was run again for this attempt.
+most registers to 4.0 ns at the tree stage without its balance (p2, p5,
+p6) and all of them to 4.0 ns or later with it. Tree-stage estimates read
+about 0.3 ns above sign-off's extraction here (4.23 ns against 3.96 ns
+mean for the flow's tree). Meeting the clock targets needs a tree built by
+the flow itself, level by level, with the leaf gates cloned beside their
+registers and the branches balanced by hand. That was not attempted, and
+neither level was run again for this attempt.
 
 This is the third attempt at the clock targets, after the first redesign
 (runs/clock_structure.rst, flat_clk_1: 7.67 ns and 2.61 ns) and the gate

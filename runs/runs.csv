@@ -80,3 +80,5 @@ engine_clk3_p2,2026-12-26,4e11b5b,fdc_engine,cts_probe,-2.175,,-1.599,,,
 engine_clk3_p3,2026-12-26,4e11b5b,fdc_engine,cts_probe,-2.346,,-0.948,,,
 engine_clk3_p4,2026-12-26,4e11b5b,fdc_engine,cts_probe,-2.346,,-0.948,,,
 top_load_fix,2026-12-26,4e11b5b,fdc_top,10_eco_partial_signoff,0.204,0.000,0.080,,0,
+engine_clk3_p5,2026-12-26,4e11b5b,fdc_engine,cts_probe,-1.702,,-1.482,,,
+engine_clk3_p6,2026-12-26,4e11b5b,fdc_engine,cts_probe,-1.763,,-1.407,,,
