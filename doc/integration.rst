@@ -33,14 +33,30 @@ listed below.
 
 The clk tree inside the macro is specified for an insertion delay of at
 most 5.1 ns from the corner pin to every register and SRAM clock pin, with
-a skew of at most 0.7 ns. The current macro misses both. With the clock
-structure of the specification's clock section, flat timing of both levels
-at their routed stage before the ECO rounds gives 7.67 ns of insertion and
-2.61 ns of arrival spread at the slow corner (the engines' sinks within
-5.71 ns, the top's SRAMs latest), against 6.80 and 3.25 ns for the last
-complete layout. The engine pins see clk 1.9 to 2.1 ns after the corner
-pin. The chip tree should drive the clk pin so that the front end and the
-decoder see the same latency. No clock leaves the macro.
+a skew of at most 0.7 ns. The released macro misses both. Flat timing of
+both levels at their final stages (make check-flat-timing, release run)
+gives the figures below at the slow corner, in ns from the clk pin.
+
++------------------------------------------+-----------+
+| Figure                                   | Slow (ns) |
++==========================================+===========+
+| Engine clk pins                          | 1.94 to   |
+|                                          | 2.18      |
++------------------------------------------+-----------+
+| Latest sink (a spectrum delay register)  | 6.877     |
++------------------------------------------+-----------+
+| Earliest sink (u_sram_delay0 A_CLK)      | 4.674     |
++------------------------------------------+-----------+
+| Arrival spread over every clk sink       | 2.203     |
++------------------------------------------+-----------+
+| Skew on timed pairs across the engines'  | 1.389     |
+| boundary                                 |           |
++------------------------------------------+-----------+
+
+The top's SRAM clocks lead its registers by about 1 ns, because their read
+paths bind. The chip tree should drive the clk pin so that the front end
+and the decoder see the same latency as the macro's registers. No clock
+leaves the macro.
 
 2. Resets
 =========
@@ -108,6 +124,18 @@ nearer side margin. The engine's clk pin lies on Metal4 at the middle of
 its south edge, which faces the band for the south engines and the channel
 between the engine rows for the north ones.
 
+3.3 Pin order
+-------------
+
+The tables below give every pin of both levels in data-flow order. They
+are written by flow/lib/pin_table.py from the pin order files of the
+hand-off views (flow/lib/pin_order.tcl, make pin-tables) and read the
+final layout and the func constraints. A port budget is the input or
+output delay of the func constraints, and an asynchronous pin carries its
+maximum delay instead. Supply pins are given as one row per side and layer.
+
+.. include:: pin_order.rst
+
 4. Power
 ========
 
@@ -121,12 +149,22 @@ north to south, continuous from the band through the engines to the north
 edge.
 
 The static drop inside the macro is specified at no more than 2% per rail at
-1.25 times full-load power, measured from these taps. The first routed
-macro drops 4.4 mV on VDD and 5.1 mV on VSS at full-load power from the
-workload simulation, 0.43% of the supply at most. The chip trunk must add
-no drop beyond its own budget up to the taps. TopMetal2 lines wider than 5 um that
-run side by side for more than 50 um keep 5 um apart, which the chip's trunk
-must respect where it meets the taps.
+1.25 times full-load power, measured from these taps and shared between the
+levels as below, because their drops add. The drop at full-load power from
+the workload simulation is given beside each share.
+
++------------+-----------------------+-------------------------------+
+| Level      | Share at full load    | Release run                   |
++============+=======================+===============================+
+| fdc_top    | 1.0% (12 mV)          | 0.39% VSS, 0.32% VDD          |
++------------+-----------------------+-------------------------------+
+| fdc_engine | 0.6% (7.2 mV)         | 0.087% (1.04 mV)              |
++------------+-----------------------+-------------------------------+
+
+The chip trunk must add no drop beyond its own budget up to the taps.
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um
+keep 5 um apart, which the chip's trunk must respect where it meets the
+taps.
 
 5. Hand-off views
 =================
@@ -174,14 +212,30 @@ fdc_engine or fdc_top).
 |           |                                  | (flow/lib/pin_order.tcl)                  |
 +-----------+----------------------------------+-------------------------------------------+
 
-The engine's timing model was compared with flat timing of both netlists,
-each with sign-off's extraction, on the worst func-mode slack through every
-pin of the four engines (top_p7_eco10 with engine_eco_10). The model is
-within 0.031 ns on paths out of the engine, but optimistic by 0.29 to
-0.70 ns (median 0.47 ns) on setup into the engine at the slow corner, and
-by up to 0.24 ns on hold into it at the fast corner. Setup and hold across
-engine pins are therefore judged by make check-flat-timing, and every
-figure at the top that rests on the engine's model is an estimate.
+The engine's timing model is compared with flat timing by make
+check-engine-model, which times every signal pin of the four engines in
+func mode, once with the engine netlists and sign-off's extraction of both
+levels and once with the engine's Liberty model. The differences below,
+on the final stages of the release run, are model slack minus flat slack,
+so a positive value is optimistic.
+
++--------+-----------------+-------+----------+----------+----------+
+| Check  | Pins            | Timed | Min (ns) | Median   | Max (ns) |
+|        |                 |       |          | (ns)     |          |
++========+=================+=======+==========+==========+==========+
+| setup  | engine inputs   | 216   | 0.254    | 0.286    | 0.469    |
++--------+-----------------+-------+----------+----------+----------+
+| setup  | engine outputs  | 196   | 0.000    | 0.022    | 0.027    |
++--------+-----------------+-------+----------+----------+----------+
+| hold   | engine inputs   | 224   | 0.054    | 0.110    | 0.118    |
++--------+-----------------+-------+----------+----------+----------+
+| hold   | engine outputs  | 204   | -0.008   | -0.005   | 0.000    |
++--------+-----------------+-------+----------+----------+----------+
+
+The model is close on paths out of the engine but optimistic on paths into
+it, so setup and hold across engine pins are judged by make
+check-flat-timing, and every top figure that rests on the engine's model
+is an estimate. Setup is read at the slow corner and hold at the fast one.
 
 6. Bring-up
 ===========
@@ -242,4 +296,22 @@ Memory BIST is run through the JTAG port as follows, from OFF or IDLE.
    every SRAM, the engine banks included.
 
 The scan chains each stay within one clock domain, so every chain is shifted
-by its own clock pin and no clock multiplexer is used.
+by its own clock pin and no clock multiplexer is used. Their lengths, as
+make check-scan-shift traces them on the final netlists, are listed below.
+
++-----------+---------------------+-------+--------------------------------+
+| Chains    | Pins                | Clock | Flip-flops                     |
++===========+=====================+=======+================================+
+| 0 to 7    | tst_scan_in[7:0],   | clk   | 921 each, two chains through   |
+|           | tst_scan_out[7:0]   |       | each engine                    |
++-----------+---------------------+-------+--------------------------------+
+| 8 and 9   | tst_scan_in[9:8],   | clk   | 1,652 and 1,651                |
+|           | tst_scan_out[9:8]   |       |                                |
++-----------+---------------------+-------+--------------------------------+
+| 10        | tst_scan_in[10],    | hclk  | 165                            |
+|           | tst_scan_out[10]    |       |                                |
++-----------+---------------------+-------+--------------------------------+
+| 11        | tst_scan_in[11],    | tck   | 143, the last one on the       |
+|           | tst_scan_out[11]    |       | falling edge (shift latency    |
+|           |                     |       | 142 cycles)                    |
++-----------+---------------------+-------+--------------------------------+

@@ -125,35 +125,34 @@ forward, u_eng_ifft full block and inverse, u_eng_err zero-padded and forward.
 1.4 Size
 --------
 
-The engine is twice and the top 2.6 times the size first estimated, which
-was 17,000 instances for each engine and 16,000 for the top. The table below
-gives the standard cells of each level's flat netlist from the flow's
-synthesis, and the cells placed by the flow. SRAMs and engines are not
-counted, and neither are filler, decap and antenna cells. Logic cells leave
-out buffers, inverters and ties. The floorplan stage removes the synthesized
-buffers, and placement buffers the netlist again. Areas are standard-cell
-areas in the slow-corner Liberty.
+The engine is 1.9 times and the top 2.6 times the size first estimated,
+which was 17,000 instances for each engine and 16,000 for the top. The
+table below gives the standard cells of each level's flat netlist from the
+flow's synthesis, and the cells placed by the flow. SRAMs and engines are
+not counted, and neither are filler, decap and antenna cells. Logic cells
+leave out buffers, inverters and ties. The floorplan stage removes the
+synthesized buffers, and placement buffers the netlist again. Areas are
+standard-cell areas in the slow-corner Liberty.
 
 +------------+---------+-------------+--------+------------+--------------+--------------+
 | Level      | Planned | Synthesized | Logic  | Cell area  | Placed       | Final        |
 |            |         | cells       | cells  | (um2)      | (3_place)    | (10_eco)     |
 +============+=========+=============+========+============+==============+==============+
-| fdc_engine | 17,000  | 34,688      | 22,658 | 422,587    | 32,338       | 33,225       |
+| fdc_engine | 17,000  | 32,026      | 21,326 | 404,615    | 33,358       | 34,882       |
 +------------+---------+-------------+--------+------------+--------------+--------------+
-| fdc_top    | 16,000  | 41,322      | 28,267 | 531,339    | 38,915       | 43,329       |
+| fdc_top    | 16,000  | 41,322      | 28,267 | 531,339    | 41,364       | 45,556       |
 +------------+---------+-------------+--------+------------+--------------+--------------+
 
-The synthesized figures are those of the sources at commit 50a8c7e. The
-engine's placed database comes from that netlist. Its final database, and
-both databases of the top, come from the netlists before the engine's clock
-gate change and the top's delay bank capture registers. Both levels are
-being rebuilt from the current netlists, so the placed figures, taken on
-2026-12-25, will move.
+All figures are those of the release sources. The synthesized ones come
+from the flow's synthesis report, and the placed and final counts from the
+databases of the release run (runs/release_1_0.rst). With four engines the
+macro holds 185,084 placed cells, and sign-off counts 24,516 logic cells in
+the engine and 32,902 in the top (buffers and ties aside).
 
 The flat netlists give no figure per unit, so the units were sized by a
 second synthesis that keeps the hierarchy (flow/lib/unit_size.tcl), with the
-steps, Liberty, ABC script and parameters of the flow's synthesis, at commit
-50a8c7e on 2026-12-25. A unit's row includes the rows named after it with a
+steps, Liberty, ABC script and parameters of the flow's synthesis, on the
+release sources. A unit's row includes the rows named after it with a
 dot. Library wrappers and copies of a unit that sit in the same parent share
 a row, with their number in parentheses. The engine's units are given below.
 
@@ -174,11 +173,11 @@ a row, with their number in parentheses. The engine's units are given below.
 +------------------------------+----------------------+--------+-------------+------------+
 | u_gate_* (3)                 | fdc_clock_gate       | 3      | 3           | 93         |
 +------------------------------+----------------------+--------+-------------+------------+
-| fdc_engine, own logic        | fdc_engine           | 708    | 658         | 20,977     |
+| fdc_engine, own logic        | fdc_engine           | 708    | 659         | 20,977     |
 +------------------------------+----------------------+--------+-------------+------------+
-| total, hierarchy kept        |                      | 27,509 | 22,554      | 335,302    |
+| total, hierarchy kept        |                      | 27,509 | 22,555      | 335,302    |
 +------------------------------+----------------------+--------+-------------+------------+
-| total, flat netlist          |                      | 34,688 | 22,658      | 422,587    |
+| total, flat netlist          |                      | 32,026 | 21,326      | 404,615    |
 +------------------------------+----------------------+--------+-------------+------------+
 
 The top's units are given below, with the engines as black boxes.
@@ -223,15 +222,13 @@ The top's units are given below, with the engines as black boxes.
 | total, flat netlist             |                    | 41,322 | 28,267      | 531,339    |
 +---------------------------------+--------------------+--------+-------------+------------+
 
-The totals with the hierarchy kept are 7,179 cells below the flat netlist
-in the engine and 1,546 at the top. ABC maps each unit on its own and takes
-every unit port as driven by a buf_4 and loaded with 6 fF, so it sees
+The totals with the hierarchy kept are 4,517 cells below the flat netlist
+in the engine and 1,546 at the top, but they hold more logic cells (1,229
+more in the engine and 4,088 at the top). ABC maps each unit on its own and
+takes every unit port as driven by a buf_4 and loaded with 6 fF, so it sees
 neither the fanout of a net that crosses a unit boundary nor the whole
-register-to-register path. The unit run's generic netlist, flattened just
-before mapping, gives 32,015 cells in the engine and 41,252 at the top, so
-most of the difference arises in mapping the level as one netlist. That
-mapping adds buffers and inverters and, at the top, uses about 4,000 fewer
-logic cells. In the engine the logic cells agree within 0.5%.
+register-to-register path. Mapping each level as one netlist therefore adds
+buffers and inverters and uses fewer logic cells.
 
 The estimate gave one figure per level and none per unit. Most of the
 excess lies in the arithmetic. The two butterfly units alone hold 23,616
@@ -1119,6 +1116,34 @@ propagated clock.
 hclk and tck enter on the south edge and drive only top logic. In shift mode
 every clock runs at 40 ns from its own pin.
 
+The top's SRAM clocks are brought 1.0 ns ahead of the mean arrival at its
+registers, because the SRAM read paths bind and their address and data
+inputs have time to spare. The budget above has no room for that lead.
+
+The release design misses both targets. Its figures at the slow corner,
+from sign-off's extraction of both final stages, are compared with the
+budget below.
+
++-------------------------------------------+----------------+----------------+
+| Part                                      | Budget (ns)    | Release (ns)   |
++===========================================+================+================+
+| top trunk, corner pin to each engine pin  | at most 1.3    | 1.94 to 2.18   |
++-------------------------------------------+----------------+----------------+
+| engine, clk pin to its registers and bank | at most 3.4    | 3.70 to 4.47,  |
+| clock pins                                |                | mean 3.96      |
++-------------------------------------------+----------------+----------------+
+| both levels, latest sink                  | at most 5.1    | 6.877          |
++-------------------------------------------+----------------+----------------+
+| spread over every clk sink                | at most 0.7    | 2.203          |
++-------------------------------------------+----------------+----------------+
+
+The engine's tree builder pads every branch with delay buffers to the
+deepest one, which is the register groups behind the datapath gate, and
+without that padding most registers still arrive near 4.0 ns at the tree
+stage. Meeting the budget needs an engine tree that the flow builds level by
+level, with the register-group gates beside their registers.
+
+
 10. Power distribution
 ======================
 
@@ -1160,7 +1185,7 @@ straps of 2.2 um every 75.6 um give a one-dimensional estimate of about
 inverse of the strap width, so the engine straps are made at least 7 um wide
 per rail every 75.6 um, which brings the estimate to about 6.3 mV and leaves
 about 5.7 mV for TopMetal2, the vias and the band's grid. These figures
-are estimates. The top's IR analysis is to be run at the floorplan stage
-with estimated power and the ten north taps as the only sources, and it has
-not been run yet. If it does not conduct through the engines' pin straps,
-the top draws its own TopMetal1 straps over them.
+are estimates. Sign-off's analysis of the release run, with the ten north
+taps as the only sources and the workload's full-load power, gives 0.39%
+on VSS and 0.32% on VDD at the top and 0.087% in the engine, within both
+shares.
