@@ -15,10 +15,11 @@ finding is fixed in the specification. Nine more (C-1 to C-9) came from the
 first full pass of the layout and its sign-off runs, and are fixed in the
 RTL, the flow or the own checks, one (C-10) from comparing the flow's
 estimates with sign-off's extraction during closure, and one (C-11) from
-the engine's detailed routing during closure. The status column gives the result
-of the test or run named in the row, from make test for the bench runs and
-from the first full pass of the layout for DR-3 and DR-7 (runs
-engine_route_2 and top_route_1), or says that it has not been run.
+the engine's detailed routing during closure. The status column gives the
+result of the test or run named in the row, from make test for the bench
+runs and from the release run (release_1_0, commit 4e11b5b) for sign-off
+and the project's own checks on the layout, or says that it has not been
+run.
 
 The findings are listed below. The top bench runs are named by their test
 argument (+test=NAME), and the twelve top runs and the engine runs are
@@ -43,17 +44,23 @@ those of make test.
 |      | T0 and the window was            |          |                                  | Sequencer assertion that no ctl_start  |                    |
 |      | overwritten before it was read.  |          |                                  | reaches a busy engine.                 |                    |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| DR-3 | A zero shifted through the       | blocking | Each reset synchronizer passes   | Scan shift simulation (make check-     | passing on the     |
-|      | second stage of the rst_n        |          | its pin straight through while   | scan-shift) on the final netlists of   | 7_eco netlists: 12 |
-|      | synchronizer reset every clk-    |          | tst_mode is high, and the tester | both levels: every chain shifted with  | top chains         |
-|      | domain flip-flop and cleared the |          | holds the reset pins deasserted. | 0011, all-zero and all-one patterns,   | (921/920 through   |
-|      | chains mid-shift, and likewise   |          |                                  | and every reset net that reaches a     | the engines,       |
-|      | for hclk and tck.                |          |                                  | scan flip-flop probed while each reset | 1,620, 1,619, 165, |
-|      |                                  |          |                                  | pin is asserted and released with      | 143), 451 reset    |
-|      |                                  |          |                                  | tst_mode high. The top assertion that  | nets with none     |
-|      |                                  |          |                                  | each internal reset equals its pin is  | wrong, engine      |
-|      |                                  |          |                                  | still not exercised by a bench run.    | chains 921 and     |
-|      |                                  |          |                                  |                                        | 920.               |
+| DR-3 | A zero shifted through the       | blocking | Each reset synchronizer passes   | Scan shift simulation (make check-     | passing. Release   |
+|      | second stage of the rst_n        |          | its pin straight through while   | scan-shift) on the final netlists of   | run release_1_0:   |
+|      | synchronizer reset every clk-    |          | tst_mode is high, and the tester | both levels: every chain shifted with  | make               |
+|      | domain flip-flop and cleared the |          | holds the reset pins deasserted. | 0011, all-zero and all-one patterns,   | check-scan-shift   |
+|      | chains mid-shift, and likewise   |          |                                  | and every reset net that reaches a     | on the 10_eco      |
+|      | for hclk and tck.                |          |                                  | scan flip-flop probed while each reset | netlists, 12 top   |
+|      |                                  |          |                                  | pin is asserted and released with      | chains (921        |
+|      |                                  |          |                                  | tst_mode high. The top assertion that  | flip-flops on each |
+|      |                                  |          |                                  | each internal reset equals its pin is  | of the eight       |
+|      |                                  |          |                                  | still not exercised by a bench run.    | chains through the |
+|      |                                  |          |                                  |                                        | engines, then      |
+|      |                                  |          |                                  |                                        | 1,652, 1,651, 165  |
+|      |                                  |          |                                  |                                        | and 143) and 432   |
+|      |                                  |          |                                  |                                        | reset nets with    |
+|      |                                  |          |                                  |                                        | none wrong, engine |
+|      |                                  |          |                                  |                                        | chains 921 and     |
+|      |                                  |          |                                  |                                        | 921.               |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | DR-4 | A pass input with x[32] =        | major    | Each pass input is rescaled by 0 | Engine bench patterns (that pattern,   | passing            |
 |      | -x[160] = 8,191(1+j) and x[96] = |          | to 3 bits to a peak below 2^12,  | forward and inverse), forward, inverse |                    |
@@ -77,21 +84,24 @@ those of make test.
 |      | wait never ended, and in BIST    |          | disabled.                        | SRAM is enabled in IDLE.               |                    |
 |      | the functional port was cut.     |          |                                  |                                        |                    |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| DR-7 | Current for the south row and    | major    | Engine TopMetal1 straps of at    | Top IR on the routed design in the     | passing on the     |
-|      | the band flows down TopMetal1,   |          | least 7 um per rail every 75.6   | top's sign-off run (workload power,    | routed top (run    |
-|      | mostly the engines' straps. With |          | um. If the top's analysis does   | the ten north taps as the only         | top_route_1): 4.37 |
-|      | 2.2 um straps every 75.6 um and  |          | not conduct through them, the    | sources), with the worst drop at band  | mV VDD and 5.12 mV |
-|      | about 130 mA per rail, the drop  |          | top draws its own TopMetal1      | cells and south-row engine pins from   | VSS at band cells, |
-|      | was about 20 mV (1.7%) against   |          | straps over them.                | make check-ir. The floorplan-stage run | 2.54 and 3.33 mV   |
-|      | the top's 12 mV.                 |          |                                  | with estimated power is in             | at the south       |
-|      |                                  |          |                                  | runs/top_ir_floorplan.rst.             | engines' pins,     |
-|      |                                  |          |                                  |                                        | against 12 mV. The |
+| DR-7 | Current for the south row and    | major    | Engine TopMetal1 straps of at    | Top IR on the routed design in the     | passing. Release   |
+|      | the band flows down TopMetal1,   |          | least 7 um per rail every 75.6   | top's sign-off run (workload power,    | run release_1_0:   |
+|      | mostly the engines' straps. With |          | um. If the top's analysis does   | the ten north taps as the only         | sign-off's IR      |
+|      | 2.2 um straps every 75.6 um and  |          | not conduct through them, the    | sources), with the worst drop at band  | check at the top   |
+|      | about 130 mA per rail, the drop  |          | top draws its own TopMetal1      | cells and south-row engine pins from   | reads 0.39% (4.71  |
+|      | was about 20 mV (1.7%) against   |          | straps over them.                | make check-ir. The floorplan-stage run | mV) on VSS and     |
+|      | the top's 12 mV.                 |          |                                  | with estimated power is in             | 0.32% (3.88 mV) on |
+|      |                                  |          |                                  | runs/top_ir_floorplan.rst.             | VDD against the    |
+|      |                                  |          |                                  |                                        | top's 1.0% share,  |
+|      |                                  |          |                                  |                                        | and 0.087% in the  |
+|      |                                  |          |                                  |                                        | engine against     |
+|      |                                  |          |                                  |                                        | 0.6%. The          |
 |      |                                  |          |                                  |                                        | floorplan-stage    |
-|      |                                  |          |                                  |                                        | run failed at 115  |
-|      |                                  |          |                                  |                                        | and 223 mV before  |
-|      |                                  |          |                                  |                                        | the top's straps   |
-|      |                                  |          |                                  |                                        | were joined to the |
-|      |                                  |          |                                  |                                        | engines'.          |
+|      |                                  |          |                                  |                                        | run had failed at  |
+|      |                                  |          |                                  |                                        | 115 and 223 mV     |
+|      |                                  |          |                                  |                                        | before the top's   |
+|      |                                  |          |                                  |                                        | straps were joined |
+|      |                                  |          |                                  |                                        | to the engines'.   |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | R2-1 | Entering or leaving single-      | major    | Entry runs a fade in which W_B   | Top bench mode_change and              | passing            |
 |      | branch operation changed the     |          | shrinks while W_A adapts and     | single_branch, each output block       |                    |
@@ -236,124 +246,141 @@ The findings are listed below.
 |      |                                  |          | sign-off configuration. The RTL  | model.                                 |                    |
 |      |                                  |          | is unchanged.                    |                                        |                    |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| C-3  | Flat timing gave 6.80 ns of      | major    | The specification gives the 5.1  | Each level's part at its clock tree    | open. Attempt 1 (r |
-|      | insertion at the slow corner     |          | ns a budget (trunk 1.3 ns,       | stage (4_cts logs), and make           | uns/clock_structur |
-|      | against 5.1 ns, 3.25 ns of       |          | engine 3.4 ns, margin 0.4 ns)    | check-flat-timing on both final        | e.rst): 7.67 ns    |
-|      | arrival spread and 2.19 ns of    |          | and the 0.7 ns as the spread     | stages.                                | insertion and 2.61 |
-|      | skew on timed pairs against 0.7  |          | over every clk sink of both      |                                        | ns spread          |
-|      | ns. The engine's tree started at |          | levels. The engine takes clk at  |                                        | (flat_clk_1).      |
-|      | a corner pin 1,480 um from its   |          | the middle of its south edge,    |                                        | Attempt 2 (runs/cl |
-|      | far sinks, and neither level's   |          | its three gates stand at fixed   |                                        | osure_2.rst:       |
-|      | tree was built to a latency.     |          | places and its bank clock pins   |                                        | engine gate        |
-|      |                                  |          | stay inside the tree's balance.  |                                        | drivers, the top's |
-|      |                                  |          | The top's trunk runs along the   |                                        | SRAM clocks 1.0 ns |
-|      |                                  |          | band's north edge and up the     |                                        | ahead of its       |
-|      |                                  |          | central channel on wide wires.   |                                        | registers, port    |
+| C-3  | Flat timing gave 6.80 ns of      | major    | The specification gives the 5.1  | Each level's part at its clock tree    | open after three   |
+|      | insertion at the slow corner     |          | ns a budget (trunk 1.3 ns,       | stage (4_cts logs), and make           | attempts. Attempt  |
+|      | against 5.1 ns, 3.25 ns of       |          | engine 3.4 ns, margin 0.4 ns)    | check-flat-timing on both final        | 1 (runs/clock_stru |
+|      | arrival spread and 2.19 ns of    |          | and the 0.7 ns as the spread     | stages.                                | cture.rst): 7.67   |
+|      | skew on timed pairs against 0.7  |          | over every clk sink of both      |                                        | ns insertion and   |
+|      | ns. The engine's tree started at |          | levels. The engine takes clk at  |                                        | 2.61 ns spread     |
+|      | a corner pin 1,480 um from its   |          | the middle of its south edge,    |                                        | (flat_clk_1).      |
+|      | far sinks, and neither level's   |          | its three gates stand at fixed   |                                        | Attempt 2 (runs/cl |
+|      | tree was built to a latency.     |          | places and its bank clock pins   |                                        | osure_2.rst and ru |
+|      |                                  |          | stay inside the tree's balance.  |                                        | ns/closure_3.rst:  |
+|      |                                  |          | The top's trunk runs along the   |                                        | engine gate        |
+|      |                                  |          | band's north edge and up the     |                                        | drivers, the top's |
+|      |                                  |          | central channel on wide wires.   |                                        | SRAM clocks 1.0 ns |
+|      |                                  |          |                                  |                                        | ahead of its       |
+|      |                                  |          |                                  |                                        | registers, port    |
 |      |                                  |          |                                  |                                        | registers held to  |
-|      |                                  |          |                                  |                                        | the mean),         |
-|      |                                  |          |                                  |                                        | measured on the    |
-|      |                                  |          |                                  |                                        | final stages of    |
-|      |                                  |          |                                  |                                        | engine_clk_3 and   |
-|      |                                  |          |                                  |                                        | top_clk_3 (runs/cl |
-|      |                                  |          |                                  |                                        | osure_3.rst):      |
-|      |                                  |          |                                  |                                        | insertion 6.877 ns |
-|      |                                  |          |                                  |                                        | and spread 2.203   |
-|      |                                  |          |                                  |                                        | ns at the slow     |
-|      |                                  |          |                                  |                                        | corner, skew on    |
-|      |                                  |          |                                  |                                        | pairs across the   |
-|      |                                  |          |                                  |                                        | boundary 1.389 ns; |
+|      |                                  |          |                                  |                                        | the mean): 6.877   |
+|      |                                  |          |                                  |                                        | ns and 2.203 ns at |
+|      |                                  |          |                                  |                                        | the slow corner    |
+|      |                                  |          |                                  |                                        | (flat_clk_3), the  |
+|      |                                  |          |                                  |                                        | best, with the     |
 |      |                                  |          |                                  |                                        | engine pins at     |
-|      |                                  |          |                                  |                                        | 1.94 to 2.18 ns    |
-|      |                                  |          |                                  |                                        | and engine sinks   |
-|      |                                  |          |                                  |                                        | within 6.21 ns.    |
-|      |                                  |          |                                  |                                        | The SRAM lead      |
-|      |                                  |          |                                  |                                        | alone exceeds the  |
-|      |                                  |          |                                  |                                        | 0.7 ns spread;     |
-|      |                                  |          |                                  |                                        | flat setup and     |
+|      |                                  |          |                                  |                                        | 1.94 to 2.18 ns.   |
+|      |                                  |          |                                  |                                        | Attempt 3 (runs/cl |
+|      |                                  |          |                                  |                                        | ock_attempt_3.rst) |
+|      |                                  |          |                                  |                                        | : the engine's     |
+|      |                                  |          |                                  |                                        | tree with its leaf |
+|      |                                  |          |                                  |                                        | gates on drivers   |
+|      |                                  |          |                                  |                                        | of their own and   |
+|      |                                  |          |                                  |                                        | the tree builder's |
+|      |                                  |          |                                  |                                        | balance options,   |
+|      |                                  |          |                                  |                                        | judged at the tree |
+|      |                                  |          |                                  |                                        | stage, left most   |
+|      |                                  |          |                                  |                                        | registers at 4.0   |
+|      |                                  |          |                                  |                                        | ns or later        |
+|      |                                  |          |                                  |                                        | against the        |
+|      |                                  |          |                                  |                                        | engine's 3.4 ns.   |
+|      |                                  |          |                                  |                                        | Flat setup and     |
 |      |                                  |          |                                  |                                        | hold are met.      |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | C-4  | The routed top missed setup by   | major    | The delay bank capture registers | Top bench (12 runs, loop 2,333 and     | passing. Top       |
 |      | 1.428 ns on 56 endpoints: the    |          | are cleared at each sweep start, | block 640 cycles), coverage, mutants   | bench, coverage,   |
 |      | delay bank select drove 266 fF   |          | so the read multiplexer is a     | and crossings (run h3_top), and the    | mutants and        |
-|      | across three banks and a buf_1   |          | plain OR without the select, and | top's setup after routing.             | crossings          |
-|      | drove 316 fF on the way into the |          | the update registers X(n-3)      |                                        | (h3_top). Setup    |
-|      | peak registers, and the MBIST    |          | before its magnitudes. The MBIST |                                        | and hold met in    |
-|      | compare took one expected-bit    |          | compares each word with its own  |                                        | every mode and     |
-|      | register to all four SRAMs.      |          | low bits. The top's route stage  |                                        | corner at 10_eco   |
-|      | Placement estimates read nets    |          | repairs setup on global-route    |                                        | of top_clk_3 on    |
-|      | that detour around the engines   |          | parasitics before detailed       |                                        | the routed         |
-|      | 1.3 to 1.4 times short.          |          | routing.                         |                                        | engine's views     |
-|      |                                  |          |                                  |                                        | (whole sign-off    |
-|      |                                  |          |                                  |                                        | run, commit        |
-|      |                                  |          |                                  |                                        | f53262f); 7_eco    |
-|      |                                  |          |                                  |                                        | read -0.420 ns and |
-|      |                                  |          |                                  |                                        | 8_eco -0.017 ns    |
-|      |                                  |          |                                  |                                        | (partial           |
+|      | across three banks and a buf_1   |          | plain OR without the select, and | top's setup after routing.             | crossings (h3_top, |
+|      | drove 316 fF on the way into the |          | the update registers X(n-3)      |                                        | and again in       |
+|      | peak registers, and the MBIST    |          | before its magnitudes. The MBIST |                                        | release_1_0).      |
+|      | compare took one expected-bit    |          | compares each word with its own  |                                        | Setup and hold met |
+|      | register to all four SRAMs.      |          | low bits. The top's route stage  |                                        | in every mode and  |
+|      | Placement estimates read nets    |          | repairs setup on global-route    |                                        | corner at 10_eco   |
+|      | that detour around the engines   |          | parasitics before detailed       |                                        | of the release     |
+|      | 1.3 to 1.4 times short.          |          | routing.                         |                                        | run, SIGNOFF PASS  |
+|      |                                  |          |                                  |                                        | (+0.207 ns and     |
+|      |                                  |          |                                  |                                        | +0.074 ns); its    |
+|      |                                  |          |                                  |                                        | 7_eco read -0.420  |
+|      |                                  |          |                                  |                                        | ns and 8_eco       |
+|      |                                  |          |                                  |                                        | -0.017 ns in       |
+|      |                                  |          |                                  |                                        | top_clk_3 (partial |
 |      |                                  |          |                                  |                                        | sign-off).         |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| C-5  | The top broke slew and load      | minor    | The top's clock stage repairs    | Sign-off's electrical and clocks       | open. top_clk_3 at |
-|      | limits: the tst_mode net at 3.62 |          | the tst_mode net once with its   | checks on the top's final stage.       | 10_eco (whole      |
-|      | ns on four multiplexer selects   |          | constant lifted, buffers SRAM    |                                        | sign-off run):     |
-|      | and five diodes at the engine    |          | outputs whose net reaches past   |                                        | clock pin slew and |
-|      | inputs (every mode holds         |          | 150 um and SRAM inputs above 60% |                                        | port skew pass in  |
-|      | tst_mode constant, so no repair  |          | of their slew limit beside the   |                                        | every mode and     |
-|      | saw it), weight SRAM pins at     |          | pin, and mends clock sinks over  |                                        | corner (port       |
-|      | 0.967 ns and 139.6 fF, a hold    |          | 0.2 ns at their driver. The ECO  |                                        | registers held to  |
-|      | buffer at 311.8 fF and seven     |          | rounds repair loads and slews    |                                        | the mean on the    |
-|      | clock pins at 334 ps against 150 |          | again after hold repair.         |                                        | second round's     |
-|      | ps.                              |          |                                  |                                        | extraction; clock  |
-|      |                                  |          |                                  |                                        | sinks mended       |
-|      |                                  |          |                                  |                                        | there), every slew |
-|      |                                  |          |                                  |                                        | pin passes, one    |
-|      |                                  |          |                                  |                                        | load pin over:     |
-|      |                                  |          |                                  |                                        | dly_mem_addr[6] of |
-|      |                                  |          |                                  |                                        | the spectrum delay |
-|      |                                  |          |                                  |                                        | at 305.3 fF        |
-|      |                                  |          |                                  |                                        | against 300 fF.    |
-|      |                                  |          |                                  |                                        | top_clk_2 at 8_eco |
-|      |                                  |          |                                  |                                        | had 2 slew and 2   |
-|      |                                  |          |                                  |                                        | load pins over,    |
-|      |                                  |          |                                  |                                        | port skew 0.551 ns |
-|      |                                  |          |                                  |                                        | and 4 clock pins   |
-|      |                                  |          |                                  |                                        | at 163 ps.         |
+| C-5  | The top broke slew and load      | minor    | The top's clock stage repairs    | Sign-off's electrical and clocks       | passing. Release   |
+|      | limits: the tst_mode net at 3.62 |          | the tst_mode net once with its   | checks on the top's final stage.       | run release_1_0:   |
+|      | ns on four multiplexer selects   |          | constant lifted, buffers SRAM    |                                        | sign-off's         |
+|      | and five diodes at the engine    |          | outputs whose net reaches past   |                                        | electrical and     |
+|      | inputs (every mode holds         |          | 150 um and SRAM inputs above 60% |                                        | clocks checks pass |
+|      | tst_mode constant, so no repair  |          | of their slew limit beside the   |                                        | at 10_eco in every |
+|      | saw it), weight SRAM pins at     |          | pin, and mends clock sinks over  |                                        | mode and corner    |
+|      | 0.967 ns and 139.6 fF, a hold    |          | 0.2 ns at their driver. The ECO  |                                        | (clock pin slew    |
+|      | buffer at 311.8 fF and seven     |          | rounds repair loads and slews    |                                        | 114 ps, port skew  |
+|      | clock pins at 334 ps against 150 |          | again after hold repair.         |                                        | 0.225 ns on clk,   |
+|      | ps.                              |          |                                  |                                        | worst load         |
+|      |                                  |          |                                  |                                        | u_sram_weight      |
+|      |                                  |          |                                  |                                        | A_DOUT[1] at 54.8  |
+|      |                                  |          |                                  |                                        | fF against 64 fF). |
+|      |                                  |          |                                  |                                        | The local rounds   |
+|      |                                  |          |                                  |                                        | buffer each driver |
+|      |                                  |          |                                  |                                        | within a tenth of  |
+|      |                                  |          |                                  |                                        | its load limit on  |
+|      |                                  |          |                                  |                                        | sign-off's         |
+|      |                                  |          |                                  |                                        | extraction (commit |
+|      |                                  |          |                                  |                                        | 4e11b5b), which    |
+|      |                                  |          |                                  |                                        | took               |
+|      |                                  |          |                                  |                                        | dly_mem_addr[6]    |
+|      |                                  |          |                                  |                                        | from 305.3 fF      |
+|      |                                  |          |                                  |                                        | (top_clk_3) off    |
+|      |                                  |          |                                  |                                        | the list.          |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| C-6  | The engine's abstract carried no | minor    | The engine's view step writes    | check_antennas on the top's final DEF  | passing on the     |
-|      | antenna figures, so the top's    |          | ANTENNAGATEAREA and              | with the old and the new abstract (85  | top's final DEF of |
-|      | antenna check could not see the  |          | ANTENNADIFFAREA for every pin    | more engine-pin nets checked, 0        | top_p7_eco10 with  |
-|      | gates behind an engine input.    |          | from the engine's own layout     | violations in both), and sign-off's    | the new abstract.  |
-|      |                                  |          | (flow/lib/antenna_lef.tcl).      | antenna check on a top laid out with   | Sign-off's antenna |
-|      |                                  |          |                                  | the new abstract.                      | check on top_clk_1 |
-|      |                                  |          |                                  |                                        | (6_final, laid out |
-|      |                                  |          |                                  |                                        | with the new       |
-|      |                                  |          |                                  |                                        | abstract) fails on |
-|      |                                  |          |                                  |                                        | 48 nets up to      |
-|      |                                  |          |                                  |                                        | ratio 216, none of |
-|      |                                  |          |                                  |                                        | them at an engine  |
-|      |                                  |          |                                  |                                        | pin.               |
+| C-6  | The engine's abstract carried no | minor    | The engine's view step writes    | check_antennas on the top's final DEF  | passing.           |
+|      | antenna figures, so the top's    |          | ANTENNAGATEAREA and              | with the old and the new abstract (85  | Sign-off's antenna |
+|      | antenna check could not see the  |          | ANTENNADIFFAREA for every pin    | more engine-pin nets checked, 0        | check passes at    |
+|      | gates behind an engine input.    |          | from the engine's own layout     | violations in both), and sign-off's    | both levels in the |
+|      |                                  |          | (flow/lib/antenna_lef.tcl).      | antenna check on a top laid out with   | release run        |
+|      |                                  |          |                                  | the new abstract.                      | release_1_0, with  |
+|      |                                  |          |                                  |                                        | the top laid out   |
+|      |                                  |          |                                  |                                        | on the engine      |
+|      |                                  |          |                                  |                                        | abstract that      |
+|      |                                  |          |                                  |                                        | carries antenna    |
+|      |                                  |          |                                  |                                        | areas for its      |
+|      |                                  |          |                                  |                                        | pins.              |
+|      |                                  |          |                                  |                                        | check_antennas on  |
+|      |                                  |          |                                  |                                        | top_p7_eco10's     |
+|      |                                  |          |                                  |                                        | final DEF checked  |
+|      |                                  |          |                                  |                                        | 85 more engine-pin |
+|      |                                  |          |                                  |                                        | nets with the new  |
+|      |                                  |          |                                  |                                        | abstract, with 0   |
+|      |                                  |          |                                  |                                        | violations.        |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| C-7  | No script measured the TopMetal2 | minor    | make check-tm2 and make          | Both checks on the 10_eco databases,   | passing on the     |
-|      | spacing of TM2.bR on the final   |          | check-sram-enable, both in make  | and each on a bad input (two wide      | 10_eco databases   |
-|      | top, nor SRAM enables in idle    |          | signoff.                         | lines 4 um apart; an SRAM enable       | of top_p7_eco10    |
-|      | and single-branch on the final   |          |                                  | forced high).                          | and engine_eco_10  |
-|      | netlists for all 20 SRAMs.       |          |                                  |                                        | (0 violations,     |
-|      |                                  |          |                                  |                                        | worst 5.3 um; 0    |
-|      |                                  |          |                                  |                                        | enabled cycles).   |
-|      |                                  |          |                                  |                                        | Not yet run on the |
-|      |                                  |          |                                  |                                        | databases of this  |
-|      |                                  |          |                                  |                                        | closure.           |
+| C-7  | No script measured the TopMetal2 | minor    | make check-tm2 and make          | Both checks on the 10_eco databases,   | passing. Release   |
+|      | spacing of TM2.bR on the final   |          | check-sram-enable, both in make  | and each on a bad input (two wide      | run release_1_0:   |
+|      | top, nor SRAM enables in idle    |          | signoff.                         | lines 4 um apart; an SRAM enable       | make check-tm2 on  |
+|      | and single-branch on the final   |          |                                  | forced high).                          | the top's GDS, 0   |
+|      | netlists for all 20 SRAMs.       |          |                                  |                                        | violations with    |
+|      |                                  |          |                                  |                                        | the closest pair   |
+|      |                                  |          |                                  |                                        | at 5.3 um, and     |
+|      |                                  |          |                                  |                                        | make               |
+|      |                                  |          |                                  |                                        | check-sram-enable  |
+|      |                                  |          |                                  |                                        | on the 10_eco      |
+|      |                                  |          |                                  |                                        | netlists, 0 of 20  |
+|      |                                  |          |                                  |                                        | SRAMs enabled in   |
+|      |                                  |          |                                  |                                        | the idle window    |
+|      |                                  |          |                                  |                                        | and 0 of           |
+|      |                                  |          |                                  |                                        | u_eng_xb's four    |
+|      |                                  |          |                                  |                                        | banks in the       |
+|      |                                  |          |                                  |                                        | single-branch      |
+|      |                                  |          |                                  |                                        | window.            |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| C-8  | Flat timing showed hold -0.025   | minor    | The flat run takes its port      | make check-flat-timing, with a         | passing. make      |
-|      | ns on smp_tag[1] at the fast     |          | reference from the register that | reference that reaches no register of  | check-flat-timing  |
-|      | corner, which the top's sign-off |          | sign-off picks for the top, the  | the top as the bad input.              | on the final       |
-|      | run does not show, and setup     |          | mean over the top's own sinks,   |                                        | stages of          |
-|      | -0.126 ns on 3 endpoints across  |          | and falling-edge registers from  |                                        | engine_clk_3 and   |
-|      | an engine pin.                   |          | their own edge.                  |                                        | top_clk_3: setup   |
-|      |                                  |          |                                  |                                        | across the         |
-|      |                                  |          |                                  |                                        | boundary +0.336 ns |
-|      |                                  |          |                                  |                                        | and hold +0.089    |
-|      |                                  |          |                                  |                                        | ns, with the port  |
-|      |                                  |          |                                  |                                        | reference that     |
-|      |                                  |          |                                  |                                        | sign-off uses      |
+| C-8  | Flat timing showed hold -0.025   | minor    | The flat run takes its port      | make check-flat-timing, with a         | passing. Release   |
+|      | ns on smp_tag[1] at the fast     |          | reference from the register that | reference that reaches no register of  | run release_1_0:   |
+|      | corner, which the top's sign-off |          | sign-off picks for the top, the  | the top as the bad input.              | make               |
+|      | run does not show, and setup     |          | mean over the top's own sinks,   |                                        | check-flat-timing  |
+|      | -0.126 ns on 3 endpoints across  |          | and falling-edge registers from  |                                        | gives setup +0.335 |
+|      | an engine pin.                   |          | their own edge.                  |                                        | ns and hold +0.087 |
+|      |                                  |          |                                  |                                        | ns across the      |
+|      |                                  |          |                                  |                                        | boundary, with the |
+|      |                                  |          |                                  |                                        | port reference     |
+|      |                                  |          |                                  |                                        | that sign-off uses |
 |      |                                  |          |                                  |                                        | (top_p7_eco10 had  |
 |      |                                  |          |                                  |                                        | -0.126 ns setup on |
 |      |                                  |          |                                  |                                        | 3 endpoints).      |
@@ -363,25 +390,20 @@ The findings are listed below.
 |      | route-and-finish code of the two |          | is flow/lib/eco_finish.tcl.      | fold.                                  | byte-identical     |
 |      | ECO rounds was duplicated.       |          |                                  |                                        | 9_eco database.    |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
-| C-10 | The engine read -0.115 ns at its | major    | Estimates scaled by 1.4 on       | rc_corr_1 (the same 6_final timed on   | passing. Engine:   |
-|      | tree stage and -2.278 ns at      |          | placement and 1.2 on global      | estimates at 1.0, 1.3 and 1.6 and on   | SIGNOFF PASS at    |
-|      | sign-off after routing, and the  |          | routes (flow/lib/common.tcl);    | the extraction); each level laid out   | 10_eco of          |
-|      | top -1.69 ns at placement and    |          | engine views written from        | again and judged at its tree stage,    | engine_clk_3       |
-|      | -5.271 ns after routing: the     |          | sign-off's extraction at each    | global routes and a partial sign-off.  | (setup +0.082 ns,  |
-|      | flow's estimates, on the         |          | corner; reset trees sized up;    |                                        | hold +0.080 ns),   |
-|      | platform's layer figures, read   |          | engine gate drivers; top SRAM    |                                        | after the          |
-|      | 1.3 to 1.6 times short of        |          | clock lead and engine pin        |                                        | routability fix of |
-|      | sign-off's extraction            |          | buffers; the flow mode leaves    |                                        | row C-11. Top:     |
-|      | (rc_corr_1), so repair before    |          | the test controls untimed.       |                                        | setup and hold met |
-|      | routing saw almost none of the   |          |                                  |                                        | in every mode and  |
-|      | failing paths.                   |          |                                  |                                        | corner at 10_eco   |
-|      |                                  |          |                                  |                                        | of top_clk_3       |
-|      |                                  |          |                                  |                                        | (whole sign-off    |
-|      |                                  |          |                                  |                                        | run); 6_final read |
-|      |                                  |          |                                  |                                        | -1.973 ns before   |
-|      |                                  |          |                                  |                                        | the ECO rounds     |
-|      |                                  |          |                                  |                                        | (partial           |
-|      |                                  |          |                                  |                                        | sign-off).         |
+| C-10 | The engine read -0.115 ns at its | major    | Estimates scaled by 1.4 on       | rc_corr_1 (the same 6_final timed on   | passing. Release   |
+|      | tree stage and -2.278 ns at      |          | placement and 1.2 on global      | estimates at 1.0, 1.3 and 1.6 and on   | run release_1_0:   |
+|      | sign-off after routing, and the  |          | routes (flow/lib/common.tcl);    | the extraction); each level laid out   | SIGNOFF PASS at    |
+|      | top -1.69 ns at placement and    |          | engine views written from        | again and judged at its tree stage,    | both levels,       |
+|      | -5.271 ns after routing: the     |          | sign-off's extraction at each    | global routes and a partial sign-off.  | engine setup       |
+|      | flow's estimates, on the         |          | corner; reset trees sized up;    |                                        | +0.082 ns and hold |
+|      | platform's layer figures, read   |          | engine gate drivers; top SRAM    |                                        | +0.080 ns, top     |
+|      | 1.3 to 1.6 times short of        |          | clock lead and engine pin        |                                        | +0.207 ns and      |
+|      | sign-off's extraction            |          | buffers; the flow mode leaves    |                                        | +0.074 ns. The     |
+|      | (rc_corr_1), so repair before    |          | the test controls untimed.       |                                        | top's 6_final read |
+|      | routing saw almost none of the   |          |                                  |                                        | -1.973 ns before   |
+|      | failing paths.                   |          |                                  |                                        | the ECO rounds     |
+|      |                                  |          |                                  |                                        | (top_clk_3,        |
+|      |                                  |          |                                  |                                        | partial sign-off). |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
 | C-11 | The engine's detailed routing    | major    | Global placement caps the        | Placement density by 20 um bins before | passing.           |
 |      | did not converge on the closure  |          | density that its routability     | and after, and the engine laid out     | engine_clk_3       |

@@ -43,13 +43,13 @@ gives the figures below at the slow corner, in ns from the clk pin.
 | Engine clk pins                          | 1.94 to   |
 |                                          | 2.18      |
 +------------------------------------------+-----------+
-| Latest sink (a spectrum delay register)  | 6.877     |
+| Latest sink (a spectrum delay register)  | 6.880     |
 +------------------------------------------+-----------+
-| Earliest sink (u_sram_delay0 A_CLK)      | 4.674     |
+| Earliest sink (u_sram_delay0 A_CLK)      | 4.662     |
 +------------------------------------------+-----------+
-| Arrival spread over every clk sink       | 2.203     |
+| Arrival spread over every clk sink       | 2.218     |
 +------------------------------------------+-----------+
-| Skew on timed pairs across the engines'  | 1.389     |
+| Skew on timed pairs across the engines'  | 1.391     |
 | boundary                                 |           |
 +------------------------------------------+-----------+
 

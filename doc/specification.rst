@@ -1132,9 +1132,9 @@ budget below.
 | engine, clk pin to its registers and bank | at most 3.4    | 3.70 to 4.47,  |
 | clock pins                                |                | mean 3.96      |
 +-------------------------------------------+----------------+----------------+
-| both levels, latest sink                  | at most 5.1    | 6.877          |
+| both levels, latest sink                  | at most 5.1    | 6.880          |
 +-------------------------------------------+----------------+----------------+
-| spread over every clk sink                | at most 0.7    | 2.203          |
+| spread over every clk sink                | at most 0.7    | 2.218          |
 +-------------------------------------------+----------------+----------------+
 
 The engine's tree builder pads every branch with delay buffers to the

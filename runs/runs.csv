@@ -82,3 +82,5 @@ engine_clk3_p4,2026-12-26,4e11b5b,fdc_engine,cts_probe,-2.346,,-0.948,,,
 top_load_fix,2026-12-26,4e11b5b,fdc_top,10_eco_partial_signoff,0.204,0.000,0.080,,0,
 engine_clk3_p5,2026-12-26,4e11b5b,fdc_engine,cts_probe,-1.702,,-1.482,,,
 engine_clk3_p6,2026-12-26,4e11b5b,fdc_engine,cts_probe,-1.763,,-1.407,,,
+release_1_0,2026-12-26,4e11b5b,fdc_engine,10_eco_signoff_pass,0.082,0.000,0.080,,0,448580
+release_1_0,2026-12-26,4e11b5b,fdc_top,10_eco_signoff_pass,0.207,0.000,0.074,,0,693117
