@@ -380,8 +380,8 @@ specification's budget does not yet provide for it.
   of both levels' tree and ECO stages, and rebuffer.tcl of placement, so
   a fold reruns both levels from those stages.
 - Not run: a whole sign-off run of the top after the two record fixes,
-  make signoff from a clean checkout, make views and the release run of
-  the hand-off issue.
+  make signoff from a clean checkout, make views and the release run
+  (all three made later in release_1_0, runs/release_1_0.rst).
 
 13. Runs that failed or were stopped
 ------------------------------------

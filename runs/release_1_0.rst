@@ -6,9 +6,9 @@ Release run of Rionegro-FDC 1.0 (release_1_0)
 =============================================
 
 Release 1.0 is commit 4e11b5b. The release run was made once, on a fresh
-clone of that commit with an empty build folder (a link to a new folder
-under /var/cache), by ``make signoff`` followed by ``make views``. Nothing
-was built or copied into the folder beforehand. The flow's thread counts
+clone of that commit with an empty build folder (a link to a new, empty
+folder outside the clone), by ``make signoff`` followed by ``make views``.
+Nothing was built or copied into the folder beforehand. The flow's thread counts
 are fixed (4, and 8 for routing and the ECO rounds), and sign-off used its
 default of every core. The clone had no locked limits beside it, so
 sign-off's lock check reads n/a in this run. ``signoff lock`` in the
