@@ -145,3 +145,9 @@ engine's rounds, and was left out with a log line.
   SDC (three modes) and pin order of both levels into build/handoff.
 - CI (.ci/run, empty HOME) passed on a separate clone of 4e11b5b in
   1,549 s on three cores.
+- make check-engine-model, run on the release run's outputs for the
+  integration notes, times func mode only (setup at the slow corner, hold
+  at the fast one). It leaves SPEF annotation to make check-flat-timing,
+  and a port reference that differs between its flat and model sessions
+  gives a warning line, not a failure. Its figures equal those of
+  engine_clk_3 and top_clk_3.
