@@ -122,6 +122,13 @@ Earliest clk sink                      4.674 ns            4.662 ns
 Top cells placed at 10_eco             45,550              45,556
 =====================================  ==================  ==================
 
+The load fix of commit 4e11b5b was first tried as run top_load_fix: a
+10_eco round from top_clk_3's 9_eco with the new edit, in a scratch
+folder. It buffered dly_mem_addr[6] (305.3 fF of 300 fF on sign-off's
+extraction) and dly_mem_wdata[46] (580.6 of 600 fF), and sign-off's
+parasitics, slack, electrical and antenna checks on it then passed with
+setup +0.204 ns and hold +0.080 ns.
+
 The top's 9_eco round of the release run buffered four drivers near their
 load limit on the extraction of 8_eco (dly_mem_addr[6] at 317.4 fF,
 place23387 at 293.0 fF, place23300 at 278.8 fF and dly_mem_wdata[46] at
