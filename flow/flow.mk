@@ -228,9 +228,20 @@ build/signoff/$(1).$(2)/parasitics/slow_1p08V_125C.spef: build/$(1)/$(2).odb
 build/$(1)/$(3).odb: export FDC_ECO_FROM = $(2)
 build/$(1)/$(3).odb: export FDC_ECO_STAGE = $(3)
 build/$(1)/$(3).odb: export FDC_ECO_SPEF = build/signoff/$(1).$(2)/parasitics
+# A round that global routing stops in ends with status 3 and names the
+# net to keep in the next attempt (flow/lib/eco_local.tcl).
 build/$(1)/$(3).odb: build/$(1)/$(2).odb build/signoff/$(1).$(2)/parasitics/slow_1p08V_125C.spef \
         build/stamps/$(1)_eco3.md5
-	$$(call flow_openroad,$(1),eco_local,$(3),$(ROUTE_THREADS))
+	@mkdir -p build/$(1)/logs
+	rm -f build/$(1)/$(3)_keep.txt
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	    FDC_BLOCK=$(1) FDC_BUILD=build/$(1) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	        flow/lib/eco_local.tcl > build/$(1)/logs/$(3).log 2>&1; status=$$$$?; \
+	    [ $$$$status -eq 3 ] || break; \
+	    mv build/$(1)/logs/$(3).log build/$(1)/logs/$(3)_attempt$$$$attempt.log; \
+	done; \
+	[ $$$$status -eq 0 ] || { tail -n 40 build/$(1)/logs/$(3).log; exit 1; }
+	@grep -h "^flow:" build/$(1)/logs/$(3).log || true
 endef
 
 # $(1) level, $(2) stage script, $(3) database that it saves, $(4) threads

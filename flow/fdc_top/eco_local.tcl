@@ -24,6 +24,10 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direc
     if {$slew eq "" || $slew < 0.8 * 0.5952} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
+    if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+        puts [format "eco_local: %s at %.3f ns, its net kept as it is" [get_full_name $pin] $slew]
+        continue
+    }
     insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pin -location [pin_location $pin] \
         -buffer_name sram_pin_buf_${eco_stage}_$sram_pin_buffers \
         -net_name sram_pin_net_${eco_stage}_$sram_pin_buffers
@@ -56,6 +60,10 @@ foreach line [split $capacitance_report \n] {
         continue
     }
     set net [get_nets -of_objects $driver]
+    if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+        puts [format "eco_local: %s at %.4f pF of %.4f, its net kept as it is" $name $load $limit]
+        continue
+    }
     set loads [get_pins -of_objects $net -filter "direction == input"]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location [pin_location $driver] \
         -buffer_name load_buf_${eco_stage}_$load_buffers \

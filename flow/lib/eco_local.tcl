@@ -40,6 +40,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 source $flow_lib/groute.tcl
 global_route -start_incremental
 
+# Nets that an earlier attempt of this round could not route (see the end
+# of the edits) are kept out of its repairs, with every cell on them. Each
+# is named by the cell that drives it before the round.
+set keep_file $build_dir/${eco_stage}_keep.txt
+set kept_nets 0
+if {[file exists $keep_file]} {
+    foreach line [split [string trim [read [set handle [open $keep_file]]]] \n] {
+        lassign $line inst_name pin_name
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+            error "eco_local: $keep_file names $inst_name/$pin_name, which drives no net"
+        }
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                [$iterm getInst] setDoNotTouch 1
+            }
+        }
+        puts "eco_local: [$net getName], driven by $inst_name/$pin_name, kept as it is"
+        incr kept_nets
+    }
+    close $handle
+}
+
 repair_design -slew_margin 20 -cap_margin 20
 
 # repair_design left a bank data pin at 0.615 ns against the macro's own
@@ -51,6 +75,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direc
     set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
     if {$driver eq ""} continue
     set cell [get_cells -of_objects $driver]
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
     if {![regexp {^sg13g2_buf_([0-9]+)$} [get_property $cell ref_name] -> size] || $size >= 8} continue
     replace_cell $cell sg13g2_buf_[expr {$size * 2 >= 4 ? 8 : 4}]
     puts [format "eco_local: %s at %.3f ns, %s sized up" [get_full_name $pin] $slew [get_full_name $cell]]
@@ -134,7 +159,55 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
 }
 puts "eco_local: [llength $changed] cells changed, wires of [dict size $nets] nets taken up"
-global_route -end_incremental -allow_congestion
+# The incremental global router routes a changed net near its pins only,
+# and stops where it finds no path there (GRT-0183, heap underflow in its
+# 3D maze routing, a known fault of the installed version). On the top's
+# 9_eco of top_tree_3 the load repair had split the enable net of eight
+# register-group gate clones in the channel between two SRAM rows, driven
+# from the band above u_sram_weight, and one of the new nets failed. The
+# routing state is then lost, so the round ends with status 3 and names
+# the net's driver before the round in its keep file, and the stage's make
+# rule runs it again with that net kept as it is.
+utl::redirectStringBegin
+set failed [catch {global_route -end_incremental -allow_congestion} message]
+set route_log [utl::redirectStringEnd]
+puts -nonewline $route_log
+if {$failed} {
+    if {![regexp {GRT-0183\] Net (\S+): heap underflow} $route_log -> failed_net]} {
+        error $message
+    }
+    # From the failed net up through the cells that the round added
+    set net [[ord::get_db_block] findNet $failed_net]
+    set driver ""
+    for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+        set output ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        if {$output eq ""} break
+        set inst [$output getInst]
+        if {[dict exists $before [$inst getName]]} {
+            set driver "[$inst getName] [[$output getMTerm] getName]"
+            break
+        }
+        set net "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    if {$driver eq ""} {
+        error "eco_local: global routing stopped on $failed_net, whose driver before the round was not found"
+    }
+    set handle [open $keep_file a]
+    puts $handle $driver
+    close $handle
+    puts "eco_local: global routing stopped on $failed_net; the net driven by $driver is kept in the next attempt"
+    exit 3
+}
 
 # -----------------------------------------------------------------------------
 # Route and finish
