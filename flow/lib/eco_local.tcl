@@ -41,27 +41,40 @@ source $flow_lib/groute.tcl
 global_route -start_incremental
 
 # Nets that an earlier attempt of this round could not route (see the end
-# of the edits) are kept out of its repairs, with every cell on them. Each
-# is named by the cell that drives it before the round.
+# of the edits), each named in the keep file by the cell that drives it
+# before the round, are kept out of its repairs with every cell on them, or
+# treated by the level's own rule where it has one.
+proc keep_net_as_is {net} {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
 set keep_file $build_dir/${eco_stage}_keep.txt
 set kept_nets 0
 if {[file exists $keep_file]} {
-    foreach line [split [string trim [read [set handle [open $keep_file]]]] \n] {
-        lassign $line inst_name pin_name
-        set inst [[ord::get_db_block] findInst $inst_name]
-        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-            error "eco_local: $keep_file names $inst_name/$pin_name, which drives no net"
-        }
-        $net setDoNotTouch 1
-        foreach iterm [$net getITerms] {
-            if {![[[$iterm getInst] getMaster] isBlock]} {
-                [$iterm getInst] setDoNotTouch 1
-            }
-        }
-        puts "eco_local: [$net getName], driven by $inst_name/$pin_name, kept as it is"
-        incr kept_nets
+    set named [dict create]
+    set handle [open $keep_file]
+    foreach line [split [string trim [read $handle]] \n] {
+        dict incr named $line
     }
     close $handle
+    if {[file exists $block_dir/eco_keep.tcl]} {
+        source $block_dir/eco_keep.tcl
+    } else {
+        dict for {key count} $named {
+            lassign $key inst_name pin_name
+            set inst [[ord::get_db_block] findInst $inst_name]
+            if {$inst eq "NULL" || [set driver [$inst findITerm $pin_name]] eq "NULL" || [set net [$driver getNet]] eq "NULL"} {
+                error "eco_local: $keep_file names $inst_name/$pin_name, which drives no net"
+            }
+            keep_net_as_is $net
+            puts "eco_local: [$net getName], driven by $inst_name/$pin_name, kept as it is"
+            incr kept_nets
+        }
+    }
 }
 
 repair_design -slew_margin 20 -cap_margin 20
