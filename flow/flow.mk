@@ -137,7 +137,7 @@ build/$(1)/6_final.odb: build/$(1)/5_route.odb build/stamps/$(1)_final.md5
 	$$(call flow_openroad,$(1),final,6_final)
 
 STAMP_$(1)_eco := flow/lib/$($(1)_ECO1).tcl $(wildcard flow/$(1)/$($(1)_ECO1).tcl) \
-        flow/lib/clock_pull.tcl flow/lib/eco_finish.tcl
+        flow/lib/clock_pull.tcl flow/lib/eco_finish.tcl flow/lib/diodes.tcl
 
 # The ECO works on sign-off's extraction of the final stage.
 build/signoff/$(1).pre_eco/parasitics/slow_1p08V_125C.spef: build/$(1)/6_final.odb
@@ -151,7 +151,7 @@ build/$(1)/7_eco.odb: build/$(1)/6_final.odb build/signoff/$(1).pre_eco/parasiti
         build/stamps/$(1)_eco.md5
 	$$(call flow_openroad,$(1),$($(1)_ECO1),7_eco,$(ROUTE_THREADS))
 
-STAMP_$(1)_eco2 := flow/lib/$($(1)_ECO2).tcl flow/lib/eco_finish.tcl flow/lib/clock_pull.tcl \
+STAMP_$(1)_eco2 := flow/lib/$($(1)_ECO2).tcl flow/lib/eco_finish.tcl flow/lib/clock_pull.tcl flow/lib/diodes.tcl \
         $(wildcard flow/$(1)/$($(1)_ECO2).tcl)
 
 # Stage 8 works on sign-off's extraction of stage 7.
@@ -167,7 +167,7 @@ build/$(1)/8_eco.odb: build/$(1)/7_eco.odb build/signoff/$(1).eco/parasitics/slo
 	$$(call flow_openroad,$(1),$($(1)_ECO2),8_eco,$(ROUTE_THREADS))
 
 # Stages 9 and 10 keep every wire that their edits do not touch.
-STAMP_$(1)_eco3 := flow/lib/eco_local.tcl flow/lib/eco_finish.tcl $(wildcard flow/$(1)/eco_local.tcl flow/$(1)/eco_keep.tcl)
+STAMP_$(1)_eco3 := flow/lib/eco_local.tcl flow/lib/eco_finish.tcl flow/lib/diodes.tcl $(wildcard flow/$(1)/eco_local.tcl flow/$(1)/eco_keep.tcl)
 $(call local_round,$(1),8_eco,9_eco)
 $(call local_round,$(1),9_eco,10_eco)
 

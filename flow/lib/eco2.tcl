@@ -69,6 +69,8 @@ if {$eco_source eq "global_route"} {
     global_route -start_incremental
 }
 
+source $flow_lib/diodes.tcl
+remove_fanout_diodes $kit_antenna_cell 8
 source $block_dir/eco2.tcl
 
 read_constraints $block_dir/shift.sdc

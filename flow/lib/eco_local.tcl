@@ -77,6 +77,9 @@ if {[file exists $keep_file]} {
     }
 }
 
+source $flow_lib/diodes.tcl
+remove_fanout_diodes $kit_antenna_cell 8
+
 repair_design -slew_margin 20 -cap_margin 20
 
 # repair_design left a bank data pin at 0.615 ns against the macro's own
