@@ -187,6 +187,12 @@ if {$eco_source eq "extraction"} {
     read_eco_parasitics
 }
 
+# The test controls are constant in func.sdc, and the repair passes
+# constant nets by: their trees are repaired in the flow mode, which leaves
+# them free (flow/fdc_top/eco_local.tcl).
+read_constraints $block_sdc
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+read_constraints $block_dir/func.sdc
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin

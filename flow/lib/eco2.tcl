@@ -57,6 +57,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco2: wires of $nets nets taken up"
 remove_fillers
+source $flow_lib/diodes.tcl
+keep_diode_nets $kit_antenna_cell 8
 source $flow_lib/groute.tcl
 
 if {$eco_source eq "global_route"} {
@@ -69,8 +71,6 @@ if {$eco_source eq "global_route"} {
     global_route -start_incremental
 }
 
-source $flow_lib/diodes.tcl
-remove_fanout_diodes $kit_antenna_cell 8
 source $block_dir/eco2.tcl
 
 read_constraints $block_dir/shift.sdc

@@ -39,6 +39,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 source $flow_lib/groute.tcl
 global_route -start_incremental
+source $flow_lib/diodes.tcl
+keep_diode_nets $kit_antenna_cell 8
 
 # Nets that an earlier attempt of this round could not route (see the end
 # of the edits), each named in the keep file by the cell that drives it
@@ -76,9 +78,6 @@ if {[file exists $keep_file]} {
         }
     }
 }
-
-source $flow_lib/diodes.tcl
-remove_fanout_diodes $kit_antenna_cell 8
 
 repair_design -slew_margin 20 -cap_margin 20
 
