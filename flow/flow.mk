@@ -292,6 +292,10 @@ build/fdc_engine/views/fdc_engine.lef: build/fdc_engine/$(ENGINE_VIEW_STAGE).odb
 	    build/fdc_engine/views/fdc_engine_slow.lib > build/fdc_engine/views/fdc_engine_latency.txt
 	if [ -f build/fdc_engine/$(ENGINE_VIEW_STAGE).spef ]; then \
 	    cp build/fdc_engine/$(ENGINE_VIEW_STAGE).spef build/fdc_engine/views/fdc_engine.spef; \
+	fi
+	# The stage's GDS is copied where it is already streamed: this rule
+	# does not wait for it, and the top streams from the stage's own GDS.
+	if [ -f build/fdc_engine/$(ENGINE_VIEW_STAGE).gds ]; then \
 	    cp build/fdc_engine/$(ENGINE_VIEW_STAGE).gds build/fdc_engine/views/fdc_engine.gds; \
 	fi
 

@@ -2,6 +2,20 @@
 # eco_local.tcl    Top-level edits of the local ECO rounds
 # =============================================================================
 
+# The test controls are constant in func.sdc, and the repair and the
+# reports pass constant nets by, while sign-off reads their slews in every
+# mode: on 9_eco of top_tree_3 it read 71 scan-enable pins at up to 3.52 ns
+# against 2.51 ns (a buf_1 driving 0.54 pF round an SRAM), after the two
+# full reroutes of 7_eco and 8_eco. The edits below are therefore made in
+# the flow mode, which leaves them free. The repair on the extraction
+# reported such nets repaired and changed nothing, so the edits buffer
+# them by name. Nets kept out of the repairs for their antenna diodes
+# alone take these edits, which leave their fanout as it is.
+read_constraints $block_sdc
+foreach net $diode_kept_nets {
+    $net setDoNotTouch 0
+}
+
 # Pin centre in microns
 proc pin_location {pin} {
     set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -18,12 +32,28 @@ proc pin_location {pin} {
 # legalised 37 um further from the pin), so such a pin now gets a buffer
 # of its own beside it: the long wire is then the old driver's, and the
 # pin's own net is short.
+#
+# A net that the round's repair makes has no parasitics in the round, so
+# its slew reads short: on top_tree_3's 9_eco the repair put a buf_1
+# 1.2 mm of route from u_sram_delay1's A_DIN[42], which sign-off then read
+# at 1.373 ns. A pin whose driver is a cell new in the round and over
+# 100 um away gets the same buffer.
 set sram_pin_buffers 0
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "direction == input"] {
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew < 0.8 * 0.5952} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
+    set far 0
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver ne "" && ![dict exists $before [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]]} {
+        lassign [pin_location $pin] pin_x pin_y
+        lassign [pin_location $driver] driver_x driver_y
+        set far [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > 100.0}]
+    }
+    if {!$far && ($slew eq "" || $slew < 0.8 * 0.5952)} continue
+    if {$slew eq ""} {
+        set slew 0.0
+    }
     if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
         puts [format "eco_local: %s at %.3f ns, its net kept as it is" [get_full_name $pin] $slew]
         continue
@@ -71,3 +101,53 @@ foreach line [split $capacitance_report \n] {
     puts [format "eco_local: %s at %.4f pF of %.4f, a buf_4 beside it for %d loads" $name $load $limit [llength $loads]]
     incr load_buffers
 }
+
+# Pins over their slew limit. The repair on the extraction left the
+# scan-enable nets of top_tree_3's 9_eco at 3.51 ns (a buf_1 driving
+# 0.54 pF round an SRAM, within its load limit), so the driver of each
+# such pin, where it is a buffer under buf_8, is sized to buf_8, and any
+# other driver gets a buf_8 beside it that takes all its loads. The worst
+# 100 pins are read.
+sta::redirect_string_begin
+report_check_types -max_slew -max_count 100 -digits 4
+set slew_report [sta::redirect_string_end]
+set slew_drivers [dict create]
+foreach line [split $slew_report \n] {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit slew slack]} {
+        error "eco_local: unparsed line in the slew report: $line"
+    }
+    if {$slack >= 0} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} continue
+    dict set slew_drivers [get_full_name $driver] [list $net $name $slew $limit]
+}
+set slew_buffers 0
+dict for {driver_name entry} $slew_drivers {
+    lassign $entry net name slew limit
+    set driver [sta::find_pin $driver_name]
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^sg13g2_buf_([0-9]+)$} [get_property $cell ref_name] -> size] && $size < 8} {
+        replace_cell $cell sg13g2_buf_8
+        puts [format "eco_local: %s at %.3f ns of %.3f, %s sized to buf_8" $name $slew $limit [get_full_name $cell]]
+        continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [pin_location $driver] \
+        -buffer_name slew_buf_${eco_stage}_$slew_buffers \
+        -net_name slew_net_${eco_stage}_$slew_buffers
+    puts [format "eco_local: %s at %.3f ns of %.3f, a buf_8 beside %s for %d loads" $name $slew $limit $driver_name [llength $loads]]
+    incr slew_buffers
+}
+
+# The nets that their diodes alone put over the fanout limit, the new ones
+# behind these buffers included, are kept out of the repairs again.
+foreach net $diode_kept_nets {
+    $net setDoNotTouch 1
+}
+keep_diode_nets $kit_antenna_cell 8
+read_constraints $block_dir/func.sdc
