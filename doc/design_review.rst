@@ -20,7 +20,8 @@ from a review of the clock structure planned for release 1.1, made before
 its layout with the specification and the plan, which worked gate enables
 and scan shift through cloned gates, hold across the engines' boundary,
 the loop budget and the bank clock pins in BIST and found no fault in
-those cases, and two (C-12, C-13) from the work on that structure. The
+those cases, two (C-12, C-13) from the work on that structure, and one
+(C-14) from the top's local ECO rounds on it. The
 status column gives the result of the test or run named in the row, from
 make test for the bench runs and from the release run (release_1_0,
 commit 4e11b5b) for sign-off and the project's own checks on the layout,
@@ -494,4 +495,32 @@ The findings are listed below.
 |      | accept_state met at placement    |          |                                  |                                        | reads 1.8 ns slow. |
 |      | but -1.460 ns at the tree        |          |                                  |                                        |                    |
 |      | stage).                          |          |                                  |                                        |                    |
++------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+
+| C-14 | The top's local ECO rounds on    | major    | A round that global routing      | The top's 9_eco of top_tree_3 from its | passing on the     |
+|      | the new tree stopped in global   |          | stops in names the failed net's  | 8_eco, run again after each change     | development run    |
+|      | routing (top_tree_3, 9_eco from  |          | driver before the round and runs | (runs top_local_1 to top_local_6),     | top_local_6: no    |
+|      | 8_eco: GRT-0183, heap underflow  |          | again with that net treated by   | with sign-off's timing groups on the   | stop, setup +0.090 |
+|      | in the router's 3D maze routing, |          | the level's rule (the top puts a | result; then the release run           | ns, hold +0.072    |
+|      | a fault known for the installed  |          | buf_8 at the nearest end or gap  | (release_1_1).                         | ns, and sign-off's |
+|      | version) on a net that the       |          | of the macro row it crosses) or  |                                        | parasitics,        |
+|      | round's load repair had made     |          | kept as it is                    |                                        | electrical, slack, |
+|      | from the enable of eight         |          | (flow/lib/eco_local.tcl,         |                                        | clocks, sdc,       |
+|      | register-group gate clones in    |          | flow/fdc_top/eco_keep.tcl). Nets |                                        | constrained,       |
+|      | the channel between two SRAM     |          | that their diodes alone put over |                                        | exceptions and     |
+|      | rows, driven from above          |          | the fanout limit are kept out of |                                        | corners checks     |
+|      | u_sram_weight. The repair had    |          | every ECO round's repairs        |                                        | pass. Release run: |
+|      | split that net because it counts |          | (flow/lib/diodes.tcl); taking    |                                        | see                |
+|      | its 36 antenna diodes as fanout, |          | the diodes off instead crashed   |                                        | runs/release_1_1.rst. |
+|      | which sign-off does not, and     |          | the antenna repair (signal 11 in |                                        |                    |
+|      | such split nets came out of      |          | RepairAntennas::setDiodeLoc) in  |                                        |                    |
+|      | routing with up to 441 fF on     |          | three trials and in the engine's |                                        |                    |
+|      | buf_1 drivers (a gate-clone      |          | 8_eco of the release run's first |                                        |                    |
+|      | enable at -1.822 ns). Sign-off's |          | attempt. The top's own edits run |                                        |                    |
+|      | timing of the round also read    |          | in the flow mode, size the       |                                        |                    |
+|      | the scan-enable nets, which      |          | buffer driving each pin over its |                                        |                    |
+|      | func.sdc holds constant, at up   |          | slew limit to buf_8, and give an |                                        |                    |
+|      | to 3.51 ns of slew against 2.51  |          | SRAM input a buf_8 beside it     |                                        |                    |
+|      | ns, and one SRAM input driven    |          | where its driver is new in the   |                                        |                    |
+|      | from 1.2 mm at 1.373 ns.         |          | round and over 100 um away       |                                        |                    |
+|      |                                  |          | (flow/fdc_top/eco_local.tcl).    |                                        |                    |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+--------------------+

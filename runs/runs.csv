@@ -105,3 +105,9 @@ top_tree_3,2026-12-26,8aa2ccf,fdc_top,8_eco_extraction_repair,-0.016,,0.081,,0,
 top_tree_2,2026-12-26,39af1f0,fdc_top,5_route_stopped_grt0228,-3.138,,-1.105,0,,
 engine_model_fix,2026-12-26,b4c3040,fdc_engine,model_vs_flat_pass,,,,,,
 hrtl,2026-12-26,8431183+,fdc_top,rtl_bench_not_used,,,,,,
+top_local_1,2026-12-27,99744ca,fdc_top,9_eco_stopped_grt0183,,,,,,
+top_local_2,2026-12-27,99744ca+,fdc_top,9_eco_static_guard_not_used,,,,,,
+top_local_3,2026-12-27,3671c30,fdc_top,9_eco_kept_net,0.202,,0.083,,,
+top_local_4,2026-12-27,6cc9334,fdc_top,9_eco_passage_buffer_signoff_timing,-1.822,-11.58,0.083,,,
+top_local_5,2026-12-27,9c95cc1,fdc_top,9_eco_diodes_off_crashed,,,,,,
+top_local_6,2026-12-27,f2e8278,fdc_top,9_eco_signoff_timing,0.090,0.000,0.072,,,
