@@ -111,3 +111,5 @@ top_local_3,2026-12-27,3671c30,fdc_top,9_eco_kept_net,0.202,,0.083,,,
 top_local_4,2026-12-27,6cc9334,fdc_top,9_eco_passage_buffer_signoff_timing,-1.822,-11.58,0.083,,,
 top_local_5,2026-12-27,9c95cc1,fdc_top,9_eco_diodes_off_crashed,,,,,,
 top_local_6,2026-12-27,f2e8278,fdc_top,9_eco_signoff_timing,0.090,0.000,0.072,,,
+top_local_6_signoff,2026-12-27,f2e8278,fdc_top,10_eco_signoff_30_of_31_record_renewed,0.071,0.000,0.083,,0,674696
+flat_local_6,2026-12-27,f2e8278,flat,10_eco_func_spread_1.224_insertion_4.235,0.071,0.000,0.080,,,
