@@ -482,34 +482,43 @@ proc mend_clock_sinks {limit} {
             lappend slow_sinks $pin
         }
     }
-    set mended [dict create]
+    # The slow sinks are grouped by the net and driver they have before any
+    # edit. Read again after an edit, a sink's driver was the buffer just
+    # put in front of it, which then got a buffer of its own: in the top's
+    # 8_eco of the release run release_1_1 this strung up to eight buf_16 in
+    # series ahead of the SRAM clock pins and the MBIST registers beside
+    # them (4.771 ns against a mean of 3.611 ns).
+    set groups [dict create]
     foreach pin $slow_sinks {
         set net [get_nets -of_objects $pin]
         set driver [get_pins -of_objects $net -filter "direction == output"]
         if {$driver eq ""} continue
-        set cell [get_cells -of_objects $driver]
-        set name [get_full_name $cell]
-        if {[dict exists $mended $name]} continue
+        set name [get_full_name [get_cells -of_objects $driver]]
+        dict lappend groups $name $pin
+        dict set group_net $name [get_full_name $net]
+    }
+    set mended [dict create]
+    dict for {name pins} $groups {
+        set cell [get_cells $name]
+        set net [get_nets [dict get $group_net $name]]
         set master [get_property $cell ref_name]
-        puts [format "clock: %s at %.3f ns, driven by %s (%s)" [get_full_name $pin] [get_property $pin slew_max] $name $master]
+        set pin [lindex $pins 0]
+        puts [format "clock: %s at %.3f ns, driven by %s (%s), %d slow sinks on its net" [get_full_name $pin] [get_property $pin slew_max] $name $master [llength $pins]]
         if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
             replace_cell $cell sg13g2_buf_16
         } elseif {[regexp {^sg13g2_buf_16$} $master]} {
             # Already the largest buffer, so the far sinks on its net get one
             # of their own at their centre.
-            set far {}
             set x 0.0
             set y 0.0
-            foreach sink $slow_sinks {
-                if {[get_full_name [get_nets -of_objects $sink]] ne [get_full_name $net]} continue
-                lappend far $sink
+            foreach sink $pins {
                 set inst [sta::sta_to_db_inst [get_cells -of_objects $sink]]
                 lassign [$inst getLocation] sink_x sink_y
                 set x [expr {$x + $sink_x / double($dbu)}]
                 set y [expr {$y + $sink_y / double($dbu)}]
             }
-            insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $far \
-                -location [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]] \
+            insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $pins \
+                -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] \
                 -buffer_name clk_sink_buf_[dict size $mended] -net_name clk_sink_net_[dict size $mended]
         } elseif {[string match sg13g2_*lgcp_1 $master]} {
             set location [[sta::sta_to_db_inst $cell] getLocation]
