@@ -33,35 +33,35 @@ listed below.
 
 The clk tree inside the macro is specified for an insertion delay of at
 most 5.1 ns from the corner pin to every register and SRAM clock pin, with
-a skew of at most 0.7 ns. The released macro misses both. Flat timing of
-both levels at their final stages (make check-flat-timing, release run)
-gives the figures below at the slow corner, in ns from the clk pin.
+a skew of at most 0.7 ns. Release 1.1 meets the insertion and misses the
+skew. Flat timing of both levels at their final stages (make
+check-flat-timing, release run release_1_1) gives the figures below at the
+slow corner, in ns from the clk pin.
 
 +------------------------------------------+-----------+
 | Figure                                   | Slow (ns) |
 +==========================================+===========+
-| Engine clk pins                          | 1.94 to   |
-|                                          | 2.18      |
+| Engine clk pins                          | 1.785 to  |
+|                                          | 1.793     |
 +------------------------------------------+-----------+
-| Latest sink (a spectrum delay register)  | 6.880     |
+| Latest sink (u_mbist.read_stage1)        | 4.557     |
 +------------------------------------------+-----------+
-| Earliest sink (u_sram_delay0 A_CLK)      | 4.662     |
+| Earliest sink (u_sequencer.slc_tag[0])   | 3.083     |
 +------------------------------------------+-----------+
-| Arrival spread over every clk sink       | 2.218     |
+| Arrival spread over every clk sink       | 1.474     |
 +------------------------------------------+-----------+
-| Skew on timed pairs across the engines'  | 1.391     |
+| Skew on timed pairs                      | 1.212     |
++------------------------------------------+-----------+
+| Skew on timed pairs across the engines'  | 0.427     |
 | boundary                                 |           |
 +------------------------------------------+-----------+
 
-The top's SRAM clocks lead its registers by about 1 ns in the released
-macro, because their read paths bind. The development runs since release
-1.0, with both levels' trees built by the flow and no SRAM lead, give an
-insertion of 4.286 ns and a spread of 1.204 ns at the slow corner, with the
-engine pins at 1.783 to 1.793 ns (specification, Clock distribution); the
-next release's figures will replace the table. The chip tree should drive
-the clk pin so that the front end
-and the decoder see the same latency as the macro's registers. No clock
-leaves the macro.
+The latest sinks are the four SRAMs' clock pins and four MBIST registers
+behind a chain of buffers that the top's second ECO round strung in the
+release run (design review, row C-15); release 1.0 gave an insertion of
+6.880 ns and a spread of 2.218 ns. The chip tree should drive the clk pin
+so that the front end and the decoder see the same latency as the macro's
+registers. No clock leaves the macro.
 
 2. Resets
 =========
@@ -237,31 +237,49 @@ the engine's Liberty model, setup at the slow corner and hold at the fast
 one. It fails where the model is more than 0.05 ns optimistic or more than
 0.15 ns pessimistic on a pin, or has no path where flat timing has one.
 The differences below are model slack minus flat slack, so a positive
-value is optimistic, on release 1.0's final stages with the engine views
-written again by the current flow (run engine_model_fix).
+value is optimistic, on the final stages (10_eco) of the release run
+release_1_1 with the engine views that its own flow wrote, as make
+signoff runs the check. Pins with no path in either view (24 to 32 inputs
+and up to 8 outputs per mode, such as test controls held constant) are
+counted apart; no pin has a path in the model only.
 
 +--------------+-------+---------+-------+----------+----------+----------+
 | Modes        | Check | Pins    | Timed | Min (ns) | Median   | Max (ns) |
 |              |       |         |       |          | (ns)     |          |
 +==============+=======+=========+=======+==========+==========+==========+
-| func, mbist  | setup | inputs  | 216   | -0.028   | -0.022   | -0.018   |
+| func, mbist  | setup | inputs  | 216   | -0.017   | -0.014   | -0.010   |
 +--------------+-------+---------+-------+----------+----------+----------+
-| func, mbist  | setup | outputs | 196   | 0.000    | 0.022    | 0.027    |
+| func, mbist  | setup | outputs | 196   | 0.005    | 0.015    | 0.017    |
 +--------------+-------+---------+-------+----------+----------+----------+
-| func, mbist  | hold  | inputs  | 224   | 0.005    | 0.006    | 0.010    |
+| func, mbist  | hold  | inputs  | 224   | 0.004    | 0.004    | 0.006    |
 +--------------+-------+---------+-------+----------+----------+----------+
-| func, mbist  | hold  | outputs | 204   | -0.008   | -0.005   | 0.000    |
+| func, mbist  | hold  | outputs | 204   | -0.005   | -0.004   | -0.002   |
 +--------------+-------+---------+-------+----------+----------+----------+
-| shift        | setup | inputs  | 220   | -0.028   | -0.022   | -0.018   |
+| shift        | setup | inputs  | 220   | -0.017   | -0.014   | -0.010   |
 +--------------+-------+---------+-------+----------+----------+----------+
-| shift        | setup | outputs | 204   | 0.000    | 0.022    | 0.027    |
+| shift        | setup | outputs | 204   | 0.005    | 0.015    | 0.017    |
 +--------------+-------+---------+-------+----------+----------+----------+
-| shift        | hold  | inputs  | 220   | 0.005    | 0.006    | 0.010    |
+| shift        | hold  | inputs  | 220   | 0.004    | 0.004    | 0.006    |
 +--------------+-------+---------+-------+----------+----------+----------+
-| shift        | hold  | outputs | 204   | -0.008   | -0.005   | 0.000    |
+| shift        | hold  | outputs | 204   | -0.005   | -0.004   | -0.002   |
 +--------------+-------+---------+-------+----------+----------+----------+
 
-The remaining 0.02 ns comes from the ideal clock edge that the model
+The most optimistic pins are u_eng_xb/bist_fail[1] on setup out of the
+engine (0.017 ns) and u_eng_xb/out_en on hold into it (0.006 ns); the most
+pessimistic is u_eng_ifft/out_addr[2] on setup into it (0.017 ns). On
+release 1.0's final stages with the views written again by the same flow
+(run engine_model_fix) the bounds were -0.028 to +0.027 ns.
+
+The top's sign-off in the release run reads this model. Its slack check
+fails on paths that do not cross an engine pin: setup -0.769 ns on 117
+endpoints from u_sram_weight's read data to the MBIST capture and weight
+registers, and hold -0.051 ns at u_mbist.bist_fail[3] at the fast corner,
+both behind the clock sink mend's chain of the top's second ECO round
+(design review, row C-15). Flat timing of the same stages reads the same
+two figures, and across the engine pins setup +0.698 ns and hold
++0.329 ns.
+
+The remaining 0.01 to 0.02 ns comes from the ideal clock edge that the model
 assumes at its clk pin, where the top's tree delivers about 0.045 ns of
 slew at the slow corner. The check keeps the worst path per pin and check,
 not every path, and the clock pin's slew is no axis of the model's tables.

@@ -1203,29 +1203,35 @@ every clock runs at 40 ns from its own pin.
 --------------------
 
 The parts are compared with the budget below at the slow corner, on
-sign-off's extraction of the development runs engine_tree_2 (10_eco) and
-top_tree_3 (7_eco), with flat timing in func mode
-(runs/clock_attempt_4.rst), and with release 1.0.
+sign-off's extraction of the final stages (10_eco) of the release run
+release_1_1, with flat timing (make check-flat-timing), and with release
+1.0 and the development runs (runs/clock_attempt_4.rst).
 
-+---------------------------------------------+--------+----------------+----------------+
-| Part                                        | Share  | Release 1.0    | Development    |
-|                                             | (ns)   | (ns)           | runs (ns)      |
-+=============================================+========+================+================+
-| top trunk, corner pin to each engine pin    | 1.7    | 1.94 to 2.18   | 1.783 to 1.793 |
-+---------------------------------------------+--------+----------------+----------------+
-| engine, clk pin to its registers and bank   | 2.4    | 3.70 to 4.47   | 1.476 to 1.840 |
-| clock pins                                  |        |                | (model)        |
-+---------------------------------------------+--------+----------------+----------------+
-| latest sink, both levels                    | 5.1    | 6.880          | 4.286          |
-+---------------------------------------------+--------+----------------+----------------+
-| spread over every clk sink                  | 0.7    | 2.218          | 1.204          |
-+---------------------------------------------+--------+----------------+----------------+
++-------------------------------------+--------+--------------+--------------+--------------+
+| Part                                | Share  | Release 1.0  | Development  | Release 1.1  |
+|                                     | (ns)   | (ns)         | runs (ns)    | (ns)         |
++=====================================+========+==============+==============+==============+
+| top trunk, corner pin to each       | 1.7    | 1.94 to 2.18 | 1.783 to     | 1.785 to     |
+| engine pin                          |        |              | 1.793        | 1.793        |
++-------------------------------------+--------+--------------+--------------+--------------+
+| engine, clk pin to its registers    | 2.4    | 3.70 to 4.47 | 1.476 to     | at most      |
+| and bank clock pins                 |        |              | 1.840        | 1.890        |
+|                                     |        |              | (model)      |              |
++-------------------------------------+--------+--------------+--------------+--------------+
+| latest sink, both levels            | 5.1    | 6.880        | 4.235        | 4.557        |
++-------------------------------------+--------+--------------+--------------+--------------+
+| spread over every clk sink          | 0.7    | 2.218        | 1.224        | 1.474        |
++-------------------------------------+--------+--------------+--------------+--------------+
 
-The insertion is met. The spread is not: the latest sinks are capture
-registers behind register-group gate clones at the top that drive their
-own wires. After the top's second ECO round, which realigns and resizes
-its tree on the extraction, the figures read 4.226 ns and 1.215 ns
-(top_tree_3, 8_eco).
+The development runs' figures are those of top_local_6 and flat_local_6
+(10_eco, commit f2e8278). The insertion is met. The spread is not. In
+release 1.1 the latest sinks are the four SRAMs' clock pins and four MBIST
+registers behind a chain of buffers that the top's second ECO round
+strung (design review, row C-15); a timing session on the same stages
+that lists every sink's arrival (run flat_clk_rel11) puts the spread
+without those 27 sinks at about 0.92 ns. The next latest are top registers behind two gate clones
+in series whose X buffer is already a buf_16, and the earliest are top
+registers whose X buffer the second ECO round sized down to buf_1.
 
 
 10. Power distribution

@@ -113,3 +113,9 @@ top_local_5,2026-12-27,9c95cc1,fdc_top,9_eco_diodes_off_crashed,,,,,,
 top_local_6,2026-12-27,f2e8278,fdc_top,9_eco_signoff_timing,0.090,0.000,0.072,,,
 top_local_6_signoff,2026-12-27,f2e8278,fdc_top,10_eco_signoff_30_of_31_record_renewed,0.071,0.000,0.083,,0,674696
 flat_local_6,2026-12-27,f2e8278,flat,10_eco_func_spread_1.224_insertion_4.235,0.071,0.000,0.080,,,
+release_1_1,2026-12-27,1ecf315,fdc_engine,10_eco_signoff_pass_30,0.173,0.000,0.082,,0,426850
+release_1_1,2026-12-27,1ecf315,fdc_top,3_place_flow_mode,-1.518,-13.489,-0.603,,,
+release_1_1,2026-12-27,1ecf315,fdc_top,10_eco_signoff_fail_slack_clocks,-0.769,-19.723,-0.051,,,
+release_1_1_flat,2026-12-27,1ecf315,flat,10_eco/10_eco_spread_1.474_insertion_4.557,-0.769,-19.723,-0.051,,,
+flat_clk_rel11,2026-12-27,1ecf315,flat,10_eco/10_eco_sink_arrivals_by_path_scratch,,,,,,
+mend_replay,2026-12-27,23167e3,fdc_top,7_eco_extraction_clock_edits_chain_8_to_1,,,,,,
