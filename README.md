@@ -13,107 +13,105 @@ AHB-Lite registers, test access port, memory BIST and four single-port SRAMs.
 ![Routed top level](runs/img/fdc_top_10_eco.png)
 
 The picture shows the routed top level at its final stage (10_eco of the
-release run release_1_0, commit 4e11b5b, the engines drawn as their
+release run release_1_1, commit 1ecf315, the engines drawn as their
 abstracts): the four engines in the north, the band with the top logic and
 its four SRAMs in the south, and the side margins that carry the engines'
 pins and clock trunks. runs/img/fdc_engine_10_eco.png shows the engine's
-final stage with the tree built by the flow (run engine_tree_2, commit
-446b455); release 1.0's engine picture is in the history of that file. The top's latest stage with the new trunk and tree, 8_eco of
-run top_tree_3 (commit 8aa2ccf), is runs/img/fdc_top_8_eco.png.
+final stage of the same run. Release 1.0's pictures are in the history of
+those files.
 
 ## Status
 
-Release 1.0 is commit 4e11b5b. Its release run (runs/release_1_0.rst),
-`make signoff` and `make views` on a fresh clone with `build/` empty,
-gives **SIGNOFF PASS at fdc_engine and at fdc_top**, and every own check
-passes except flat timing, which misses the clock targets (insertion
-6.880 ns against 5.1 ns, arrival spread 2.218 ns against 0.7 ns at the
-slow corner). Release 1.0 is therefore **not signed off**, and the table
-below gives its figures.
+Release 1.1 is commit 1ecf315. Its release run (runs/release_1_1.rst),
+`make signoff` on a fresh clone beside the locked limits with `build/`
+empty (its `make views` and the top's DRC had not ended when this was
+written), gives **SIGNOFF PASS at fdc_engine** (30 checks, lock
+included) and **fails sign-off at fdc_top**: the top's slack check fails
+with setup -0.769 ns on 117 endpoints from u_sram_weight's read data and
+hold -0.051 ns at one MBIST register, and its clocks check with two clock
+pins at 178.65 ps against 150 ps, all behind a chain of eight buffers that
+the top's second ECO round strung ahead of the SRAMs' clock pins (review
+row C-15). Flat timing misses the clock spread: arrival spread 1.474 ns
+and skew on timed pairs 1.212 ns against 0.7 ns at the slow corner, while
+the insertion, 4.557 ns, meets 5.1 ns. Every other own check passes, the engine
+model check among them (every engine pin within 0.017 ns of flat timing).
+Release 1.1 is therefore **not signed off**. Release 1.0 (commit 4e11b5b,
+runs/release_1_0.rst) remains the last release that passes sign-off at
+both levels; its flat timing gave an insertion of 6.880 ns and a spread of
+2.218 ns. The table below gives release 1.1's figures, and
+runs/release_1_1.rst compares them with release 1.0's and with the
+development runs'.
 
-Since release 1.0 the clock structure of both levels has been rebuilt
-(runs/clock_attempt_4.rst) and the timing models made safe across the
-engine's pins (runs/engine_model_fix.rst). These are development runs in
-the working build, not a release run from a clean checkout:
+Release 1.1 carries the clock structure built by the flow at both levels
+(runs/clock_attempt_4.rst) and the engine's timing model made safe across
+its pins (runs/engine_model_fix.rst). What still limits the spread, from
+the release run's flat timing:
 
-- **fdc_engine with the new tree: SIGNOFF PASS** (run engine_tree_2,
-  commit 446b455, 30 checks, lock included). The tree built by the flow
-  (flow/fdc_engine/clock.tcl) brings the engine's registers and bank clock
-  pins to 1.476 to 1.840 ns after its pin in its slow model (release 1.0:
-  3.289 to 4.018 ns), mean arrival 1.742 ns and sign-off's clock skew
-  0.364 ns. Setup +0.207 ns, hold +0.080 ns, port skew 0.208 ns, clock pin
-  slew 123 ps, DRC and LVS clean, IR 0.071%, workload power 30.8 mW
-  (37.6 mW in release 1.0).
-- **fdc_top with the new trunk and tree: laid out to its second ECO round (8_eco), not signed
-  off** (run top_tree_3, commits 39af1f0 and 8aa2ccf). The trunk reaches the four engine pins at 1.783 to 1.793 ns (release 1.0: 1.94 to 2.18 ns) on sign-off's extraction of 6_final, and the top's registers and SRAMs hang on a tree built like the engine's. Its remaining ECO rounds, its sign-off run and the own checks were not run to the end in this session.
-- **Flat timing** on those stages: insertion **4.286 ns, met** against 5.1 ns (release 1.0: 6.880 ns); arrival spread **1.204 ns, open** against 0.7 ns (release 1.0: 2.218 ns), skew on timed pairs 0.910 ns; setup -0.262 ns and hold -0.104 ns flat, not final at 7_eco (`make check-flat-timing`, func mode, run flat_tree_7eco). After the top's second ECO round (8_eco, realigned and resized on the extraction, run flat_tree_8eco) insertion reads 4.226 ns and spread 1.215 ns (earliest u_sequencer.slc_tag[2] at 3.011 ns, latest a spectrum delay capture register behind a gate clone at 4.226 ns), hold is met flat (+0.030 ns fast) and across the boundary, and setup reads -1.360 ns (u_mbist.top_fail[2]) before the top's local rounds. The item stays in `signoff/pending` with its cause.
-- **Engine timing model**: `make check-engine-model` passes in func, shift
-  and mbist on release 1.0's engine with its views written again, every
-  pin between 0.028 ns pessimistic and 0.027 ns optimistic (release 1.0's
-  model: up to 0.469 ns optimistic), and is one of `make signoff`'s own
-  checks. It was not run on the new layouts.
+- In the top's second ECO round (8_eco) the clock sink mend strung eight
+  buf_16 in series ahead of the four SRAMs' clock pins and four MBIST
+  registers, which then arrive last, up to 4.557 ns (u_mbist.read_stage1).
+  Without these 27 clock pins the spread would be about 0.92 ns (run
+  flat_clk_rel11). The fault is fixed in commit 23167e3, after the
+  release, and replayed on the release's 7_eco (review row C-15); no
+  layout has been run with it.
+- The top's sinks behind two gate clones in series (a sweep, slicer or
+  sample gate clone at X and a register-group gate clone at Y) come up to
+  about 0.3 ns after the engine's latest sink, and a few sinks whose X buffer
+  the second round sized down to buf_1 come before the engine's earliest.
+  The gate clones come in one size and the second round sizes only the
+  buffers. The best spread reached so far is 1.224 ns, on the development
+  runs top_local_6 and flat_local_6 (commit f2e8278).
 
-The next release (1.1) is the release run of these commits from a clean
-checkout; until it has run, the figures above are the development runs'.
-The release 1.0 figures follow.
+The item stays in `signoff/pending` with these figures. The development
+runs since release 1.0 are recorded in runs/clock_attempt_4.rst and
+runs/runs.csv.
 
-- **fdc_engine: SIGNOFF PASS** in the release run (29 checks pass; the
-  lock check is n/a in a clone without locked limits beside it, and
-  `signoff lock` passes in the working checkout, so with the locked limits
-  beside the checkout the level passes 30 checks and the top 31). Setup +0.082 ns and hold
-  +0.080 ns over func, shift and mbist at the three corners, DRC and LVS
-  clean, port skew 0.487 ns, static IR drop 0.087%. Its stages are byte
-  for byte those of run engine_clk_3.
-- **fdc_top: SIGNOFF PASS** in the release run (30 checks pass, levels
-  included). Setup +0.207 ns and hold +0.074 ns in every mode and corner,
-  port skew 0.225 ns on clk, clock pin slew 114 ps, every slew and load
-  pin within its limit, DRC (862 rules, 3,711 s) and LVS clean, IR 0.39%.
-- **Own checks** (make signoff-checks in the release run): scan shift,
-  four-state, netlist BIST, power ratios (8.2% idle, 77.5% single-branch)
-  and gated flip-flops (95.8%), SRAM enables, IR and TopMetal2 spacing
-  pass. Flat timing meets setup and hold within and across the boundary
-  but fails the clock targets.
-
-The table gives each target against the release run's figure, with the
-commit 4e11b5b unless a row names another.
+The table gives each target against the release run's figure, at commit
+1ecf315 unless a row names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, one block per branch | 640 cycles | 640 (bench_block_cycles) | release_1_0, sign-off bench at both levels |
+| Throughput, one block per branch | 640 cycles | 640 (bench_block_cycles) | release_1_1, sign-off bench at both levels |
 | Error spectrum after the last sample | 2,400 cycles | 2,333 (bench_loop_cycles), one sample per 5 cycles | same |
-| Bit-exact output against the model | every symbol | every run of both benches; 12,800 symbols in `make bench-long` | CI on 4e11b5b (`make test`, 32 passed); h3_top (18d1ee2) for `make bench-long` |
-| Engine placed setup WNS, slow, 5% OCV | -0.375 ns | +0.034 ns on estimates scaled to sign-off's extraction | release_1_0, 3_place |
-| Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | -1.874 ns on scaled estimates (flow mode), open at placement; met after routing and ECO | release_1_0, 3_place |
-| Engine setup / hold after routing, all modes and corners | 0 ns | +0.082 ns / +0.080 ns | release_1_0, SIGNOFF PASS |
-| Top setup / hold after routing, all modes and corners | 0 ns | +0.207 ns / +0.074 ns | release_1_0, SIGNOFF PASS |
-| Clock pin slew, typical corner | 150 ps | engine 106 ps, top 114 ps | release_1_0 |
-| Port skew at the clk port registers | 0.5 ns | engine 0.487 ns, top 0.225 ns | release_1_0 |
-| Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 6.880 ns slow, open (latest a spectrum delay register; engine sinks within 6.21 ns, engine pins at 1.94 to 2.18 ns) | release_1_0, `make check-flat-timing` |
-| Skew across the hierarchy (flat) | 0.7 ns | 2.218 ns arrival spread and 2.217 ns on timed pairs (slow), open; flat setup +0.082 ns and hold +0.074 ns met, across the boundary +0.335 ns and +0.087 ns | same |
-| Static IR drop, engine share at full load | 0.6% | 0.087% (1.04 mV) | release_1_0, engine sign-off; `make check-ir` 0.09% (1.04 mV) |
-| Static IR drop, top share at full load | 1.0% | 0.39% VSS, 0.32% VDD | release_1_0, top sign-off; `make check-ir` 0.39% (4.71 mV), engine pins 3.34 mV |
-| Idle and single-branch standard-cell power | 15%, 80% of full load | 8.2% and 77.5% | release_1_0, `make check-power` |
-| Flip-flops behind a clock gate | 90% | 95.8% | same |
-| DRC | clean | engine 0; top 0 (862 rules, the engines as black boxes checked in their own run, the kit's SRAMs as black boxes; density not checked) | release_1_0 |
-| LVS | clean | engine pass; top pass | release_1_0 |
-| TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um | release_1_0, `make check-tm2` |
-| No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks in single-branch | release_1_0, `make check-sram-enable` |
-| Die area (outline at RTL freeze) | engine 1,110,418 um2, top 9,880,461 um2 | 1,480.32 x 750.12 um and 3,849.60 x 2,566.62 um, at the goal | release_1_0 |
-| Antennas | clean | engine 0 nets; top 0 nets (the engine abstract carries antenna areas for its pins) | release_1_0 |
-| Scan shift through every chain (DR-3) | pass | pass, 2 engine and 12 top chains, 432 reset nets probed at the top | release_1_0, `make check-scan-shift` |
-| Four-state, control outputs after reset | no X | no X at either level | release_1_0, `make check-four-state` |
-| Memory BIST on all 20 SRAMs, final netlists | pass | pass (flat top with engine netlists, 20 SRAMs) | release_1_0, `make check-netlist-bist` |
-| Gate-level simulation of the benches | pass | engine pass (22 of 22 items); top pass (24 of 24 items) | release_1_0 |
-| Mutants caught, all modules / control | 85% / 70% | top 26 of 30 / 14 of 20; engine 27 of 30 / 18 of 20 | release_1_0 |
-| Line and branch coverage | 90% | top 97.7% / 97.0%, engine 100% / 100% | release_1_0 |
-| Engine size | 17,000 planned | 32,026 cells synthesized (24,516 logic cells and 1,842 registers by sign-off's count), 34,882 placed at 10_eco by the flow's count (sign-off's placed_cells counts by its own rule and reads more; the two counts were not compared cell by cell), two butterfly units | release_1_0 |
-| Top size | 16,000 planned | 41,322 cells synthesized (32,902 logic cells and 3,611 registers by sign-off's count), 45,556 placed at 10_eco by the flow's count; 185,084 with four engines | release_1_0 |
+| Bit-exact output against the model | every symbol | every run of both benches; 12,800 symbols in `make bench-long` | CI on 1ecf315 (`make test`, 32 passed); h3_top (18d1ee2) for `make bench-long` |
+| Engine placed setup WNS, slow, 5% OCV | -0.375 ns | +0.034 ns on estimates scaled to sign-off's extraction | release_1_1, 3_place |
+| Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | -1.518 ns on scaled estimates (flow mode, TNS -13.489 ns), open at placement (review row C-13) | release_1_1, 3_place |
+| Engine setup / hold after routing, all modes and corners | 0 ns | +0.173 ns / +0.082 ns | release_1_1, SIGNOFF PASS |
+| Top setup / hold after routing, all modes and corners | 0 ns | -0.769 ns (117 endpoints from u_sram_weight's read data) / -0.051 ns (u_mbist.bist_fail[3], fast), open (review row C-15) | release_1_1, top sign-off |
+| Clock pin slew, typical corner | 150 ps | engine 124 ps; top 178.65 ps at u_mbist.read_stage1, 2 of 3,611 pins over, open (C-15) | release_1_1 |
+| Port skew at the clk port registers | 0.5 ns | engine 0.204 ns; top within the limit (sign-off's clocks check passes its port skew items) | release_1_1 |
+| Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 4.557 ns slow, met (latest u_mbist.read_stage1; engine pins at 1.785 to 1.793 ns, engine sinks within 3.683 ns) | release_1_1, `make check-flat-timing` |
+| Skew across the hierarchy (flat) | 0.7 ns | 1.474 ns arrival spread and 1.212 ns on timed pairs (slow), open; across the engines' boundary 0.427 ns on timed pairs, setup +0.698 ns and hold +0.329 ns | same |
+| Engine timing model against flat timing, every engine pin | 0.05 ns optimistic, 0.15 ns pessimistic | 0.017 ns optimistic (setup out) to 0.017 ns pessimistic (setup in), func, shift and mbist | release_1_1, `make check-engine-model` |
+| Static IR drop, engine share at full load | 0.6% | 0.071% (0.855 mV) | release_1_1, engine sign-off; `make check-ir` 0.07% (0.85 mV) |
+| Static IR drop, top share at full load | 1.0% | 0.33% VSS (3.99 mV), 0.27% VDD (3.28 mV) | release_1_1, top sign-off's IR check and `make check-ir`, engine pins 2.76 mV |
+| Idle and single-branch standard-cell power | 15%, 80% of full load | 6.0% and 76.4% (168.0 mW of standard cells at full load, typical corner) | release_1_1, `make check-power` |
+| Flip-flops behind a clock gate | 90% | 95.8% (engine 99.8%, top 87.5%) | same |
+| DRC | clean | engine 0; top not finished when this README was committed (the DRC decks ran over 80 minutes; top_local_6's DRC passed in 4,313 s) | release_1_1 |
+| LVS | clean | engine pass; top pass | release_1_1 |
+| TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um | release_1_1, `make check-tm2` |
+| No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks in single-branch | release_1_1, `make check-sram-enable` |
+| Die area (outline at RTL freeze) | engine 1,110,418 um2, top 9,880,461 um2 | 1,480.32 x 750.12 um and 3,849.60 x 2,566.62 um, at the goal | release_1_1 |
+| Antennas | clean | engine 0 nets; top 0 nets (sign-off's antenna check; the engine abstract carries antenna areas for its pins) | release_1_1 |
+| Scan shift through every chain (DR-3) | pass | pass, 2 engine and 12 top chains, 437 reset nets probed at the top | release_1_1, `make check-scan-shift` |
+| Four-state, control outputs after reset | no X | no X at either level | release_1_1, `make check-four-state` |
+| Memory BIST on all 20 SRAMs, final netlists | pass | pass (flat top with engine netlists, 20 SRAMs) | release_1_1, `make check-netlist-bist` |
+| Gate-level simulation of the benches | pass | engine pass (22 of 22 items); top pass (24 of 24 items) | release_1_1 |
+| Mutants caught, all modules / control | 85% / 70% | engine 90% / 90%; top passes sign-off's mutants check | release_1_1 |
+| Line and branch coverage | 90% | engine 100% / 100%; top passes sign-off's coverage check | release_1_1 |
+| Engine size | 17,000 planned | 32,026 cells synthesized (24,516 logic cells and 1,842 registers by sign-off's count), 34,367 placed by sign-off's count, two butterfly units | release_1_1 |
+| Top size | 16,000 planned | sign-off's size check passes; the counts are in the run's report, which this README does not quote | release_1_1 |
 
-How the engine came to route and close, and the top's last rounds, are in
-runs/closure_3.rst (review row C-11), the release run in
-runs/release_1_0.rst, and the changes after RTL freeze in rows C-1 to C-11
-of doc/design_review.rst. Open items, each with its cause, are listed in
-`signoff/pending`.
+How the engine came to route and close is in runs/closure_3.rst, the
+clock structure in runs/clock_attempt_4.rst, the release runs in
+runs/release_1_0.rst and runs/release_1_1.rst, and the changes after RTL
+freeze in rows C-1 to C-15 of doc/design_review.rst. Open items, each
+with its cause, are listed in `signoff/pending`.
+
+Commit 23167e3 and the record commits after it follow the release: they
+fix the clock sink mend (flow/lib/clock_pull.tcl) and add the release
+run's record. CI passed on 1ecf315 (`.ci/run`, empty HOME, 2,278 s on
+three cores) and on 887e417, whose files are those of the final commit but for the README and the release record (32 passed, about 35 minutes).
 
 ## RTL freeze
 
