@@ -116,7 +116,7 @@ build/$(1)/3_place.odb: build/$(1)/3_1_global.odb build/stamps/$(1)_place.md5
 
 # The top's tree is balanced against the engine's clock tree path, so that
 # figure from the engine's slow timing model counts for the tree.
-STAMP_$(1)_cts := flow/lib/cts.tcl flow/lib/macro_clock.tcl flow/lib/rebuffer.tcl flow/lib/clock_pull.tcl flow/$(1)/clock.tcl \
+STAMP_$(1)_cts := flow/lib/cts.tcl flow/lib/macro_clock.tcl flow/lib/rebuffer.tcl flow/lib/clock_pull.tcl flow/lib/clock_cells.tcl flow/$(1)/clock.tcl \
         $(if $(filter fdc_top,$(1)),flow/lib/clock_tree.tcl) \
         $(wildcard flow/$(1)/pins.tcl) \
         $(if $($(1)_VIEWS),build/fdc_engine/views/fdc_engine_latency.txt)
