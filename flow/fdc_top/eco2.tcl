@@ -321,8 +321,14 @@ proc split_late_w_nets {high} {
         puts [format "eco2: %d of %d X cells of %s handed to %s at %.1f %.1f on %s" \
             [llength $late] $total [$w_net getName] $name $x $y [$tap_net getName]]
     }
-    foreach net [lsort -unique $changed] {
-        remake_net $net
+    # In the order of their names: database handles follow memory
+    # addresses.
+    set by_name [dict create]
+    foreach net $changed {
+        dict set by_name [$net getName] $net
+    }
+    foreach name [lsort [dict keys $by_name]] {
+        remake_net [dict get $by_name $name]
     }
     puts "eco2: $count W nets split"
 }

@@ -151,6 +151,18 @@ proc sink_figures {pins} {
     return [list [mean $arrivals] $slew]
 }
 
+# Group keys {class gate} in the order of class and gate name. Sorted as
+# they stand, the keys ordered gates by their database handles, which
+# follow memory addresses: the engine's tree stage, run on one placement
+# from two build folders, numbered and legalised its cells differently.
+proc sorted_group_keys {keys} {
+    set named [lmap key $keys {
+        lassign $key class gate
+        list [list $class [expr {$gate eq "" ? "" : [$gate getName]}]] $key
+    }]
+    return [lmap item [lsort -index 0 $named] {lindex $item 1}]
+}
+
 proc swap_cell {inst master swap} {
     if {$swap eq "odb"} {
         $inst swapMaster [[ord::get_db] findMaster $master]

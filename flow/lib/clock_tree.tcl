@@ -114,7 +114,7 @@ proc build_gated_tree {prefix root_net driver hub spines offsets {w_level 0} {wi
         foreach sink $tap_sinks {
             dict lappend groups [list [lindex $sink 1] [lindex $sink 2]] $sink
         }
-        foreach key [lsort [dict keys $groups]] {
+        foreach key [sorted_group_keys [dict keys $groups]] {
             lassign $key class gate
             if {$gate eq ""} {
                 set pieces [chunks [dict get $groups $key] $fanout]
