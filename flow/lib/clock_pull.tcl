@@ -469,10 +469,26 @@ proc hold_port_registers {clock pins window master step retime} {
 # Clock sink slew
 # -----------------------------------------------------------------------------
 
+# Items {pin x y} cut into clusters of at most span um of width plus
+# height, by halving along the wider side
+proc sink_clusters {items span} {
+    set xs [lsort -real [lmap item $items {lindex $item 1}]]
+    set ys [lsort -real [lmap item $items {lindex $item 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $items] <= 1 || $width + $height <= $span} {
+        return [list $items]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $items] / 2}]
+    return [concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [sink_clusters [lrange $sorted $half end] $span]]
+}
+
 # A clock sink whose slow-corner slew is over limit ns has its driver sized
 # up, or, behind a clock gate, which comes in one size only, a buffer after
-# the gate; a buf_16 that drives it already gets a sibling buf_16 for its
-# far sinks at their centre.
+# the gate; a buf_16 that drives it already gets a sibling buf_16 for each
+# cluster of its far sinks at their centre.
 proc mend_clock_sinks {limit} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set slow_sinks {}
@@ -498,6 +514,7 @@ proc mend_clock_sinks {limit} {
         dict set group_net $name [get_full_name $net]
     }
     set mended [dict create]
+    set buffers 0
     dict for {name pins} $groups {
         set cell [get_cells $name]
         set net [get_nets [dict get $group_net $name]]
@@ -508,18 +525,52 @@ proc mend_clock_sinks {limit} {
             replace_cell $cell sg13g2_buf_16
         } elseif {[regexp {^sg13g2_buf_16$} $master]} {
             # Already the largest buffer, so the far sinks on its net get one
-            # of their own at their centre.
-            set x 0.0
-            set y 0.0
+            # of their own at their centre, a buffer for each cluster within
+            # 150 um of width and height. One buffer for all of them, as in
+            # the top's 8_eco of the run top_mend_fix, put two SRAMs' clock
+            # pins and two MBIST registers 500 um apart on one net, which
+            # left 200 ps of slew at the typical corner.
+            set items {}
             foreach sink $pins {
                 set inst [sta::sta_to_db_inst [get_cells -of_objects $sink]]
-                lassign [$inst getLocation] sink_x sink_y
-                set x [expr {$x + $sink_x / double($dbu)}]
-                set y [expr {$y + $sink_y / double($dbu)}]
+                set iterm [$inst findITerm [get_property $sink lib_pin_name]]
+                set box [$iterm getBBox]
+                lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] \
+                    [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
             }
-            insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $pins \
-                -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] \
-                -buffer_name clk_sink_buf_[dict size $mended] -net_name clk_sink_net_[dict size $mended]
+            set block [ord::get_db_block]
+            set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+            set db_net [$block findNet [get_full_name $net]]
+            set items [lmap item $items {
+                if {[[lindex $item 0] getNet] ne $db_net} {
+                    puts "clock: [[[lindex $item 0] getInst] getName] is no longer on [$db_net getName]"
+                    continue
+                }
+                set item
+            }]
+            if {[llength $items] == 0} continue
+            foreach cluster [sink_clusters $items 150.0] {
+                set x 0.0
+                set y 0.0
+                foreach item $cluster {
+                    set x [expr {$x + [lindex $item 1]}]
+                    set y [expr {$y + [lindex $item 2]}]
+                }
+                set count [llength $cluster]
+                set buffer [odb::dbInst_create $block $buffer_master clk_sink_buf_$buffers]
+                set output [odb::dbNet_create $block clk_sink_net_$buffers]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $db_net
+                [$buffer findITerm X] connect $output
+                foreach item $cluster {
+                    [lindex $item 0] disconnect
+                    [lindex $item 0] connect $output
+                }
+                $buffer setLocation [expr {round($x / $count * $dbu - [$buffer_master getWidth] / 2)}] \
+                    [expr {round($y / $count * $dbu - [$buffer_master getHeight] / 2)}]
+                $buffer setPlacementStatus PLACED
+                incr buffers
+            }
         } elseif {[string match sg13g2_*lgcp_1 $master]} {
             set location [[sta::sta_to_db_inst $cell] getLocation]
             insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
