@@ -167,7 +167,8 @@ build/$(1)/8_eco.odb: build/$(1)/7_eco.odb build/signoff/$(1).eco/parasitics/slo
 	$$(call flow_openroad,$(1),$($(1)_ECO2),8_eco,$(ROUTE_THREADS))
 
 # Stages 9 and 10 keep every wire that their edits do not touch.
-STAMP_$(1)_eco3 := flow/lib/eco_local.tcl flow/lib/eco_finish.tcl flow/lib/diodes.tcl $(wildcard flow/$(1)/eco_local.tcl flow/$(1)/eco_keep.tcl)
+STAMP_$(1)_eco3 := flow/lib/eco_local.tcl flow/lib/eco_finish.tcl flow/lib/diodes.tcl flow/lib/clock_pull.tcl \
+        $(wildcard flow/$(1)/eco_local.tcl flow/$(1)/eco_keep.tcl)
 $(call local_round,$(1),8_eco,9_eco)
 $(call local_round,$(1),9_eco,10_eco)
 
