@@ -2,6 +2,15 @@
 # eco_local.tcl    Top-level edits of the local ECO rounds
 # =============================================================================
 
+# The second round mends slow clock pins on the extraction of the first,
+# and then routes every net again, so new ones can appear: in run
+# top_mend_cluster sign-off read five clock pins at up to 156.54 ps at
+# the typical corner (u_mbist.out_enable the worst, limit 150) after
+# 10_eco. The local rounds mend them again on the extraction of the stage
+# before, as the engine's do.
+source $flow_lib/clock_pull.tcl
+mend_clock_sinks 0.2
+
 # The test controls are constant in func.sdc, and the repair and the
 # reports pass constant nets by, while sign-off reads their slews in every
 # mode: on 9_eco of top_tree_3 it read 71 scan-enable pins at up to 3.52 ns

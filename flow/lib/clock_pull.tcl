@@ -557,6 +557,10 @@ proc mend_clock_sinks {limit} {
                     set y [expr {$y + [lindex $item 2]}]
                 }
                 set count [llength $cluster]
+                # A later round's mend takes the next free number.
+                while {[$block findInst clk_sink_buf_$buffers] ne "NULL" || [$block findNet clk_sink_net_$buffers] ne "NULL"} {
+                    incr buffers
+                }
                 set buffer [odb::dbInst_create $block $buffer_master clk_sink_buf_$buffers]
                 set output [odb::dbNet_create $block clk_sink_net_$buffers]
                 $output setSigType CLOCK
