@@ -6,10 +6,16 @@
 # and then routes every net again, so new ones can appear: in run
 # top_mend_cluster sign-off read five clock pins at up to 156.54 ps at
 # the typical corner (u_mbist.out_enable the worst, limit 150) after
-# 10_eco. The local rounds mend them again on the extraction of the stage
-# before, as the engine's do.
-source $flow_lib/clock_pull.tcl
-mend_clock_sinks 0.2
+# 10_eco. The first local round mends them again on the extraction of
+# 8_eco. The second does not: its edits get no round on their own
+# extraction, and in run top_mend_local, where both rounds mended, the
+# second put u_sram_delay1's and u_sram_weight's clock pins behind a new
+# buffer and sign-off then read setup -0.114 ns on five paths from
+# u_sram_weight's read data to the MBIST capture registers.
+if {$eco_stage eq "9_eco"} {
+    source $flow_lib/clock_pull.tcl
+    mend_clock_sinks 0.2
+}
 
 # The test controls are constant in func.sdc, and the repair and the
 # reports pass constant nets by, while sign-off reads their slews in every
