@@ -488,7 +488,7 @@ proc sink_clusters {items span} {
 # A clock sink whose slow-corner slew is over limit ns has its driver sized
 # up, or, behind a clock gate, which comes in one size only, a buffer after
 # the gate; a buf_16 that drives it already gets a sibling buf_16 for each
-# cluster of its far sinks at their centre, on the net that feeds it.
+# cluster of its far sinks at their centre.
 proc mend_clock_sinks {limit} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set slow_sinks {}
@@ -541,13 +541,6 @@ proc mend_clock_sinks {limit} {
             set block [ord::get_db_block]
             set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
             set db_net [$block findNet [get_full_name $net]]
-            # Each cluster's buffer is a sibling of the driver, on the net
-            # that feeds it, so that its sinks keep their depth. Behind a
-            # child of the driver, as in run top_mend_local, u_mbist.read_stage1
-            # became the latest sink (4.194 ns flat, against 4.038 ns for the
-            # latest of top_mend_fix). A feed net at the fanout limit takes a
-            # child.
-            set feed_net [[[sta::sta_to_db_inst $cell] findITerm A] getNet]
             set items [lmap item $items {
                 if {[[lindex $item 0] getNet] ne $db_net} {
                     puts "clock: [[[lindex $item 0] getInst] getName] is no longer on [$db_net getName]"
@@ -571,13 +564,7 @@ proc mend_clock_sinks {limit} {
                 set buffer [odb::dbInst_create $block $buffer_master clk_sink_buf_$buffers]
                 set output [odb::dbNet_create $block clk_sink_net_$buffers]
                 $output setSigType CLOCK
-                set feed_loads 0
-                foreach feed_iterm [$feed_net getITerms] {
-                    if {[$feed_iterm isInputSignal]} {
-                        incr feed_loads
-                    }
-                }
-                [$buffer findITerm A] connect [expr {$feed_loads < 8 ? $feed_net : $db_net}]
+                [$buffer findITerm A] connect $db_net
                 [$buffer findITerm X] connect $output
                 foreach item $cluster {
                     [lindex $item 0] disconnect
