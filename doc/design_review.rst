@@ -21,8 +21,9 @@ its layout with the specification and the plan, which worked gate enables
 and scan shift through cloned gates, hold across the engines' boundary,
 the loop budget and the bank clock pins in BIST and found no fault in
 those cases, two (C-12, C-13) from the work on that structure, one
-(C-14) from the top's local ECO rounds on it, and one (C-15) from the
-release run of 1.1. The status column gives the result of the test or
+(C-14) from the top's local ECO rounds on it, one (C-15) from the
+release run of 1.1, and one (C-16) from running a tree stage again from
+the release run's placement. The status column gives the result of the test or
 run named in the row, from make test for the bench runs and from the
 release run named in the row (release_1_0, commit 4e11b5b, or
 release_1_1, commit 1ecf315) for sign-off and the project's own checks on
@@ -451,25 +452,39 @@ The findings are listed below.
 |      | from 1.2 mm at 1.373 ns.         |          | round and over 100 um away       |                                        |                              |
 |      |                                  |          | (flow/fdc_top/eco_local.tcl).    |                                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
-| C-15 | In the top's second ECO round of | major    | The slow sinks are grouped by    | The second round's clock edits (trim,  | fix replayed: before, 8      |
-|      | the release run release_1_1      |          | the net and driver they have     | realign, rebalance, port registers,    | buf_16 in series on 16 clock |
-|      | (8_eco), the clock sink mend     |          | before the first edit, and each  | mend) replayed on the release run's    | pins; after, 3 drivers       |
-|      | read each slow sink's driver     |          | driver is mended once            | 7_eco with its sign-off extraction,    | mended and at most one       |
-|      | again after it had put a buffer  |          | (flow/lib/clock_pull.tcl,        | with the procedure before and after    | buffer on any path. Not run  |
-|      | ahead of the sink before, so     |          | mend_clock_sinks, commit         | the fix (run mend_replay). A layout    | through a layout; release    |
-|      | each new buf_16 got one of its   |          | 23167e3, after the release).     | and sign-off run with the fix is the   | 1.1's top fails sign-off for |
-|      | own: eight buf_16 in series      |          |                                  | next top run.                          | this cause.                  |
-|      | ahead of the four SRAMs' clock   |          |                                  |                                        |                              |
-|      | pins and four MBIST registers    |          |                                  |                                        |                              |
-|      | (17 drivers for 24 slow sinks).  |          |                                  |                                        |                              |
-|      | On sign-off's extraction of      |          |                                  |                                        |                              |
-|      | 10_eco those sinks arrive at     |          |                                  |                                        |                              |
-|      | 4.77 ns against a top mean of    |          |                                  |                                        |                              |
-|      | 3.61 ns, and the top's sign-off  |          |                                  |                                        |                              |
-|      | fails: setup -0.769 ns on 117    |          |                                  |                                        |                              |
-|      | endpoints from u_sram_weight's   |          |                                  |                                        |                              |
-|      | read data, hold -0.051 ns at     |          |                                  |                                        |                              |
-|      | u_mbist.bist_fail[3], and 178.65 |          |                                  |                                        |                              |
-|      | ps of clock slew at              |          |                                  |                                        |                              |
+| C-15 | In the top's second ECO round of | major    | The slow sinks are grouped by    | The second round's clock edits         | top_mend_fix: slack passes   |
+|      | the release run release_1_1      |          | the net and driver they have     | replayed on the release run's 7_eco    | (setup +0.027 ns, hold       |
+|      | (8_eco), the clock sink mend     |          | before the first edit, and each  | with its sign-off extraction (runs     | +0.081 ns), DRC and every    |
+|      | read each slow sink's driver     |          | driver is mended once            | mend_replay, mend_cluster_replay). The | other check pass but clocks, |
+|      | again after it had put a buffer  |          | (flow/lib/clock_pull.tcl,        | top laid out again from that 7_eco     | 200.17 ps on 2 pins behind   |
+|      | ahead of the sink before, so     |          | mend_clock_sinks, commit         | with the release run's engine, each    | one buffer for sinks 500 um  |
+|      | each new buf_16 got one of its   |          | 23167e3, after the release); the | 10_eco signed off: runs top_mend_fix   | apart. top_mend_first: every |
+|      | own: eight buf_16 in series      |          | slow sinks of a buf_16 are cut   | (23167e3), top_mend_cluster (d1654ad), | check run passes (setup      |
+|      | ahead of the four SRAMs' clock   |          | into clusters of at most 150 um, | and from top_mend_fix's 8_eco          | +0.003 ns, clock pin slew    |
+|      | pins and four MBIST registers    |          | each behind a buffer of its own  | top_mend_local, top_mend_first and     | 123.9 ps); DRC not run. The  |
+|      | (17 drivers for 24 slow sinks).  |          | (d1654ad); the top's first local | top_mend_sibling                       | read paths from              |
+|      | On sign-off's extraction of      |          | round mends again on the         | (runs/clock_attempt_5.rst).            | u_sram_weight to the MBIST   |
+|      | 10_eco those sinks arrive at     |          | extraction of 8_eco (3073235).   |                                        | capture registers keep the   |
+|      | 4.77 ns against a top mean of    |          |                                  |                                        | least margin: the variants   |
+|      | 3.61 ns, and the top's sign-off  |          |                                  |                                        | that moved the SRAMs' clock  |
+|      | fails: setup -0.769 ns on 117    |          |                                  |                                        | in a local round missed      |
+|      | endpoints from u_sram_weight's   |          |                                  |                                        | setup by 0.114 and 0.282 ns. |
+|      | read data, hold -0.051 ns at     |          |                                  |                                        | The flow as it stands has    |
+|      | u_mbist.bist_fail[3], and 178.65 |          |                                  |                                        | not been run from 7_eco in   |
+|      | ps of clock slew at              |          |                                  |                                        | one piece.                   |
 |      | u_mbist.read_stage1.             |          |                                  |                                        |                              |
++------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
+| C-16 | Both levels' tree stages sorted  | minor    | Gate groups are ordered by class | The engine's tree stage from           | passing: both runs give a    |
+|      | their gate groups by keys that   |          | and gate name                    | release_1_1's 3_place with the fix,    | byte-identical DEF and       |
+|      | hold database handles, whose     |          | (flow/lib/clock_cells.tcl,       | run from two build folders with paths  | netlist, and the same cell   |
+|      | strings follow memory addresses. |          | sorted_group_keys, commit        | of different length (run               | placements as release_1_1's  |
+|      | The engine's tree stage, run on  |          | aa1caa4).                        | engine_tree_order).                    | own tree stage (24,997       |
+|      | the release run release_1_1's    |          |                                  |                                        | cells, names of clones       |
+|      | 3_place from a scratch folder,   |          |                                  |                                        | aside). The top's tree stage |
+|      | gave a netlist that differs from |          |                                  |                                        | with the fix has not been    |
+|      | the release run's own (legalised |          |                                  |                                        | run.                         |
+|      | HPWL 1,310,397 against 1,310,434 |          |                                  |                                        |                              |
+|      | um), with the code of 1ecf315 as |          |                                  |                                        |                              |
+|      | with later commits, so a build's |          |                                  |                                        |                              |
+|      | tree depended on where it ran.   |          |                                  |                                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+

@@ -119,3 +119,17 @@ release_1_1,2026-12-27,1ecf315,fdc_top,10_eco_signoff_fail_slack_clocks,-0.769,-
 release_1_1_flat,2026-12-27,1ecf315,flat,10_eco/10_eco_spread_1.474_insertion_4.557,-0.769,-19.723,-0.051,,,
 flat_clk_rel11,2026-12-27,1ecf315,flat,10_eco/10_eco_sink_arrivals_by_path_scratch,,,,,,
 mend_replay,2026-12-27,23167e3,fdc_top,7_eco_extraction_clock_edits_chain_8_to_1,,,,,,
+top_mend_fix,2026-12-27,fde6946,fdc_top,10_eco_signoff_fail_pending_row_only_clocks_open,0.027,0.000,0.081,,0,678938
+top_mend_fix_flat,2026-12-27,fde6946,flat,10_eco/10_eco_spread_0.986_insertion_4.038,0.027,0.000,0.081,,,
+trim_replay,2026-12-27,905b5f8,fdc_top,7_eco_extraction_tree_trim_scratch,,,,,,
+top_trim_1,2026-12-27,905b5f8,fdc_top,10_eco_signoff_fail_slack_electrical_stopped_before_drc,-0.368,-0.532,,,,
+top_trim_1_flat,2026-12-27,905b5f8,flat,10_eco/10_eco_spread_1.340_insertion_4.401_slow_func,-0.368,-0.532,0.131,,,
+mend_cluster_replay,2026-12-27,d1654ad,fdc_top,7_eco_extraction_mend_clusters_scratch,,,,,,
+engine_tree_order,2026-12-27,aa1caa4,fdc_engine,4_cts_two_folders_byte_identical,,,,,,
+engine_mend_cluster,2026-12-27,fbfc706,fdc_engine,10_eco_signoff_pass_30,0.172,0.000,0.080,,0,426703
+top_mend_cluster,2026-12-27,fbfc706,fdc_top,10_eco_signoff_fail_electrical_slack_clocks_stopped_before_drc,-0.062,-0.062,,,,
+top_mend_cluster_flat,2026-12-27,fbfc706,flat,10_eco/10_eco_spread_1.074_insertion_4.176,-0.062,-0.062,0.064,,,
+top_mend_local_flat,2026-12-27,5099d73,flat,10_eco/10_eco_spread_1.142_insertion_4.194,-0.114,-0.352,0.081,,,
+top_mend_first,2026-12-27,3073235,fdc_top,10_eco_signoff_only_without_drc_gatesim_mutants_rtl_all_pass_but_pending_rows,0.003,0.000,0.081,,,
+top_mend_first_flat,2026-12-27,3073235,flat,10_eco/10_eco_spread_1.045_insertion_4.100,0.003,0.000,,,,
+top_mend_sibling,2026-12-27,2d2fe90,fdc_top,10_eco_signoff_only_without_drc_fail_slack_electrical_stopped,-0.282,-1.477,,,,

@@ -44,27 +44,48 @@ development runs'.
 
 Release 1.1 carries the clock structure built by the flow at both levels
 (runs/clock_attempt_4.rst) and the engine's timing model made safe across
-its pins (runs/engine_model_fix.rst). What still limits the spread, from
-the release run's flat timing:
+its pins (runs/engine_model_fix.rst). Its top failed sign-off because the
+second ECO round's clock sink mend strung eight buf_16 in series ahead of
+the four SRAMs' clock pins and four MBIST registers (review row C-15).
 
-- In the top's second ECO round (8_eco) the clock sink mend strung eight
-  buf_16 in series ahead of the four SRAMs' clock pins and four MBIST
-  registers, which then arrive last, up to 4.557 ns (u_mbist.read_stage1).
-  Without these 27 clock pins the spread would be about 0.92 ns (run
-  flat_clk_rel11). The fault is fixed in commit 23167e3, after the
-  release, and replayed on the release's 7_eco (review row C-15); no
-  layout has been run with it.
-- The top's sinks behind two gate clones in series (a sweep, slicer or
-  sample gate clone at X and a register-group gate clone at Y) come up to
-  about 0.3 ns after the engine's latest sink, and a few sinks whose X buffer
-  the second round sized down to buf_1 come before the engine's earliest.
-  The gate clones come in one size and the second round sizes only the
-  buffers. The best spread reached so far is 1.224 ns, on the development
-  runs top_local_6 and flat_local_6 (commit f2e8278).
+Since the release, development runs laid the top out again from the
+release run's 7_eco, with the release run's engine
+(runs/clock_attempt_5.rst):
 
-The item stays in `signoff/pending` with these figures. The development
-runs since release 1.0 are recorded in runs/clock_attempt_4.rst and
-runs/runs.csv.
+- With the mend grouped by driver (commit 23167e3, run top_mend_fix),
+  the top's slack passes (setup +0.027 ns, hold +0.081 ns) and flat timing
+  reads an arrival spread of 0.986 ns, setup pair skew 0.714 ns and an
+  insertion of 4.038 ns (release 1.1: 1.474, 1.212 and 4.557 ns). Its
+  sign-off passes DRC and every other check but clocks, with two clock
+  pins at 200.17 ps behind one buffer for sinks 500 um apart, and fails
+  on the record for a pending row with nothing under it.
+- The mend now gives each cluster of slow sinks a buffer of its own
+  (d1654ad), and the first local round mends again on the extraction of
+  8_eco (5099d73, 3073235). The engine's ECO rounds with this mend, from
+  the release run's 6_final (run engine_mend_cluster), give SIGNOFF PASS
+  (30 checks; setup +0.172 ns, hold +0.080 ns). In run top_mend_first (from
+  top_mend_fix's 8_eco, the first local round mending), every check of
+  sign-off but DRC, which was not run on it, passes (setup +0.003 ns, hold
+  +0.081 ns, clock pin slew 123.9 ps), and flat timing reads a spread of 1.045 ns, since the mend's new buffer
+  adds a stage ahead of u_mbist.read_stage1, then the latest sink. A
+  buffer beside the driver instead (top_mend_sibling) moved the SRAMs'
+  clock, missed setup by 0.282 ns and was taken back (c98eda7).
+- A trim of the top's tree toward the engines' window, judged on
+  estimates, made the spread worse once laid out (run top_trim_1: 1.340
+  ns) and was taken out (fbfc706).
+
+What limits the spread: the latest sinks are top registers behind two
+gate clones in series (a sweep gate clone at X and a register-group gate
+clone at Y), about 0.39 ns after the engines' latest sink, and the earliest
+are top registers behind buf_1 X cells; two full reroutes of the second
+ECO round that differ only in the mend gave 0.986 and 1.074 ns. The item
+stays in `signoff/pending` with the figures of top_mend_fix. The
+development runs since release 1.0 are recorded in
+runs/clock_attempt_4.rst, runs/clock_attempt_5.rst and runs/runs.csv.
+
+These commits have not been through a release run: `make signoff` from
+a clean checkout took about six hours for release 1.1, and the next
+release run lays out both levels from their tree stages with them.
 
 The table gives each target against the release run's figure, at commit
 1ecf315 unless a row names another.
@@ -105,13 +126,20 @@ The table gives each target against the release run's figure, at commit
 How the engine came to route and close is in runs/closure_3.rst, the
 clock structure in runs/clock_attempt_4.rst, the release runs in
 runs/release_1_0.rst and runs/release_1_1.rst, and the changes after RTL
-freeze in rows C-1 to C-15 of doc/design_review.rst. Open items, each
+freeze in rows C-1 to C-16 of doc/design_review.rst. Open items, each
 with its cause, are listed in `signoff/pending`.
 
-Commit 23167e3 and the record commits after it follow the release: they
-fix the clock sink mend (flow/lib/clock_pull.tcl) and add the release
-run's record. CI passed on 1ecf315 (`.ci/run`, empty HOME, 2,278 s on
-three cores) and on 887e417, whose files are those of the final commit but for the README and the release record (32 passed, about 35 minutes).
+The commits after 1ecf315 follow the release. They fix the clock sink
+mend (flow/lib/clock_pull.tcl: 23167e3, d1654ad; 2d2fe90 taken back in
+c98eda7), let the top's first local round mend too
+(flow/fdc_top/eco_local.tcl: 5099d73, 3073235), share the tree cells of
+both levels (flow/lib/clock_cells.tcl, e4b63b7), order the tree stages'
+gate groups by name (aa1caa4), and add and take out the trim (905b5f8,
+fbfc706), with the records of the release run and of the development
+runs. CI passed on 1ecf315 (`.ci/run`, empty HOME, 2,278 s on three
+cores) and on 5099d73 (32 passed, about 21 minutes); the later commits
+change the top's local rounds, the mend and the records, which CI does
+not run.
 
 ## RTL freeze
 
