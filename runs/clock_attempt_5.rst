@@ -233,6 +233,10 @@ top_mend_sibling   -0.282   -       pass    -        -        fails slack, elect
 
 Every run's sign-off also fails the pending rows fdc_top:slack and
 fdc_top:clocks where nothing was under them; the rows have been removed.
+runs/img/fdc_top_10_eco_top_mend_first.png is top_mend_first's 10_eco,
+drawn by flow/lib/image.py (the command of make fdc_top-image, run by hand
+on that run's DEF and LEFs).
+
 For top_mend_first, the gate-level runs (24 of 24), mutants and the RTL
 comparison were then run with ``--only`` in a folder of their own and
 pass too, so every check of sign-off but DRC has passed on its 10_eco;
