@@ -185,8 +185,11 @@ top_mend_fix's 8_eco and ran the local rounds again:
   by 0.114 ns on five paths from u_sram_weight's read data to
   u_mbist.capture (the clock pins moved in the last round, which no round
   then saw extracted). Flat timing: spread 1.142 ns, setup pair skew
-  0.929 ns, latest sink u_mbist.read_stage1 at 4.194 ns. Its DRC had
-  not ended when this record was committed.
+  0.929 ns, latest sink u_mbist.read_stage1 at 4.194 ns. Its whole
+  sign-off run passes DRC (0 violations in 3,462 s), LVS and every other
+  check but slack, the record of setup slack (-0.114 ns against the
+  recorded +0.071 ns) and the pending row fdc_top:clocks with nothing
+  under it, so the local rounds' edits route clean.
 - top_mend_first (3073235): only 9_eco mends. Its 9_eco is byte-identical
   to top_mend_local's (DEF compared). Sign-off without DRC, gate-level
   runs, mutants and the RTL comparison (``--only``, its own output
@@ -283,8 +286,10 @@ stages again. Review row C-16.
   mend in 8_eco with local rounds that did not mend. Neither level was
   laid out from its tree stage with commits e4b63b7 to c98eda7; the next
   release run does both.
-- top_mend_first was not run through DRC; top_mend_fix, whose layout it
-  changes only in its local rounds, passed DRC.
+- top_mend_first was not run through DRC. top_mend_fix, whose layout it
+  changes only in its local rounds, passed DRC, as did top_mend_local,
+  whose 9_eco is the same as top_mend_first's and whose 10_eco mended
+  once more.
 - The arrival spread and the setup pair skew stay open in
   signoff/pending with the figures of top_mend_fix (0.986 ns and 0.714
   ns), the lowest of these runs.
