@@ -227,7 +227,7 @@ Run                Setup    Hold    Clock   Spread   Setup    Sign-off
 top_mend_fix       +0.027   +0.081  200.17  0.986    0.714    fails clocks (2 pins)
 top_mend_cluster   -0.062   -       156.54  1.074    0.799    fails electrical, slack,
                                                               clocks; no DRC
-top_mend_local     -0.114   -       pass    1.142    0.929    fails slack
+top_mend_local     -0.114   -       pass    1.142    0.929    fails slack; DRC passes
 top_mend_first     +0.003   +0.081  123.9   1.045    0.831    every check but DRC
                                                               passes; DRC not run
 top_mend_sibling   -0.282   -       pass    -        -        fails slack, electrical;
