@@ -459,19 +459,19 @@ The findings are listed below.
 |      | again after it had put a buffer  |          | (flow/lib/clock_pull.tcl,        | top laid out again from that 7_eco     | 200.17 ps on 2 pins behind   |
 |      | ahead of the sink before, so     |          | mend_clock_sinks, commit         | with the release run's engine, each    | one buffer for sinks 500 um  |
 |      | each new buf_16 got one of its   |          | 23167e3, after the release); the | 10_eco signed off: runs top_mend_fix   | apart. top_mend_first: every |
-|      | own: eight buf_16 in series      |          | slow sinks of a buf_16 are cut   | (23167e3), top_mend_cluster (d1654ad), | check run passes (setup      |
-|      | ahead of the four SRAMs' clock   |          | into clusters of at most 150 um, | and from top_mend_fix's 8_eco          | +0.003 ns, clock pin slew    |
-|      | pins and four MBIST registers    |          | each behind a buffer of its own  | top_mend_local, top_mend_first and     | 123.9 ps); DRC not run. The  |
-|      | (17 drivers for 24 slow sinks).  |          | (d1654ad); the top's first local | top_mend_sibling                       | read paths from              |
-|      | On sign-off's extraction of      |          | round mends again on the         | (runs/clock_attempt_5.rst).            | u_sram_weight to the MBIST   |
-|      | 10_eco those sinks arrive at     |          | extraction of 8_eco (3073235).   |                                        | capture registers keep the   |
-|      | 4.77 ns against a top mean of    |          |                                  |                                        | least margin: the variants   |
-|      | 3.61 ns, and the top's sign-off  |          |                                  |                                        | that moved the SRAMs' clock  |
-|      | fails: setup -0.769 ns on 117    |          |                                  |                                        | in a local round missed      |
-|      | endpoints from u_sram_weight's   |          |                                  |                                        | setup by 0.114 and 0.282 ns. |
-|      | read data, hold -0.051 ns at     |          |                                  |                                        | The flow as it stands has    |
-|      | u_mbist.bist_fail[3], and 178.65 |          |                                  |                                        | not been run from 7_eco in   |
-|      | ps of clock slew at              |          |                                  |                                        | one piece.                   |
+|      | own: eight buf_16 in series      |          | slow sinks of a buf_16 are cut   | (23167e3), top_mend_cluster (d1654ad), | check passes, in three       |
+|      | ahead of the four SRAMs' clock   |          | into clusters of at most 150 um, | and from top_mend_fix's 8_eco          | partial runs (setup +0.003   |
+|      | pins and four MBIST registers    |          | each behind a buffer of its own  | top_mend_local, top_mend_first and     | ns, clock pin slew 123.9 ps, |
+|      | (17 drivers for 24 slow sinks).  |          | (d1654ad); the top's first local | top_mend_sibling                       | DRC clean). The read paths   |
+|      | On sign-off's extraction of      |          | round mends again on the         | (runs/clock_attempt_5.rst).            | from u_sram_weight to the    |
+|      | 10_eco those sinks arrive at     |          | extraction of 8_eco (3073235).   |                                        | MBIST capture registers keep |
+|      | 4.77 ns against a top mean of    |          |                                  |                                        | the least margin: the        |
+|      | 3.61 ns, and the top's sign-off  |          |                                  |                                        | variants that moved the      |
+|      | fails: setup -0.769 ns on 117    |          |                                  |                                        | SRAMs' clock in a local      |
+|      | endpoints from u_sram_weight's   |          |                                  |                                        | round missed setup by 0.114  |
+|      | read data, hold -0.051 ns at     |          |                                  |                                        | and 0.282 ns. The flow as it |
+|      | u_mbist.bist_fail[3], and 178.65 |          |                                  |                                        | stands has not been run from |
+|      | ps of clock slew at              |          |                                  |                                        | 7_eco in one piece.          |
 |      | u_mbist.read_stage1.             |          |                                  |                                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
 | C-16 | Both levels' tree stages sorted  | minor    | Gate groups are ordered by class | The engine's tree stage from           | passing: both runs give a    |

@@ -228,8 +228,8 @@ top_mend_fix       +0.027   +0.081  200.17  0.986    0.714    fails clocks (2 pi
 top_mend_cluster   -0.062   -       156.54  1.074    0.799    fails electrical, slack,
                                                               clocks; no DRC
 top_mend_local     -0.114   -       pass    1.142    0.929    fails slack; DRC passes
-top_mend_first     +0.003   +0.081  123.9   1.045    0.831    every check but DRC
-                                                              passes; DRC not run
+top_mend_first     +0.003   +0.081  123.9   1.045    0.831    every check passes, in
+                                                              three partial runs
 top_mend_sibling   -0.282   -       pass    -        -        fails slack, electrical;
                                                               no DRC
 =================  =======  ======  ======  =======  =======  ==========================
@@ -242,8 +242,9 @@ on that run's DEF and LEFs).
 
 For top_mend_first, the gate-level runs (24 of 24), mutants and the RTL
 comparison were then run with ``--only`` in a folder of their own and
-pass too, so every check of sign-off but DRC has passed on its 10_eco;
-DRC was not run on it.
+pass too; DRC, run last with ``--only drc`` in a third folder, passes
+(3 of 3 items). Every check of sign-off has thus passed on its 10_eco,
+in three partial runs rather than one whole run.
 
 The engine's ECO rounds call the same mend. From the release run's
 6_final, the engine's 7_eco mended 18 slow sinks with 5 drivers (10 in
@@ -286,10 +287,8 @@ stages again. Review row C-16.
   mend in 8_eco with local rounds that did not mend. Neither level was
   laid out from its tree stage with commits e4b63b7 to c98eda7; the next
   release run does both.
-- top_mend_first was not run through DRC. top_mend_fix, whose layout it
-  changes only in its local rounds, passed DRC, as did top_mend_local,
-  whose 9_eco is the same as top_mend_first's and whose 10_eco mended
-  once more.
+- top_mend_first's sign-off was made of three partial runs (``--only``),
+  not one whole run, so it has no verdict line of its own.
 - The arrival spread and the setup pair skew stay open in
   signoff/pending with the figures of top_mend_fix (0.986 ns and 0.714
   ns), the lowest of these runs.

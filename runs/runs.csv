@@ -134,3 +134,4 @@ top_mend_first,2026-12-27,3073235,fdc_top,10_eco_signoff_only_without_drc_gatesi
 top_mend_first_flat,2026-12-27,3073235,flat,10_eco/10_eco_spread_1.045_insertion_4.100,0.003,0.000,,,,
 top_mend_sibling,2026-12-27,2d2fe90,fdc_top,10_eco_signoff_only_without_drc_fail_slack_electrical_stopped,-0.282,-1.477,,,,
 top_mend_local,2026-12-27,5099d73,fdc_top,10_eco_signoff_fail_slack_record_drc_pass,-0.114,-0.352,,,0,
+top_mend_first_drc,2026-12-27,3073235,fdc_top,10_eco_signoff_only_drc_pass,,,,,0,

@@ -65,8 +65,9 @@ release run's 7_eco, with the release run's engine
   the release run's 6_final (run engine_mend_cluster), give SIGNOFF PASS
   (30 checks; setup +0.172 ns, hold +0.080 ns). In run top_mend_first (from
   top_mend_fix's 8_eco, the first local round mending), every check of
-  sign-off but DRC, which was not run on it, passes (setup +0.003 ns, hold
-  +0.081 ns, clock pin slew 123.9 ps), and flat timing reads a spread of 1.045 ns, since the mend's new buffer
+  sign-off passes, in three partial runs rather than one whole run (setup
+  +0.003 ns, hold +0.081 ns, clock pin slew 123.9 ps, DRC clean), and
+  flat timing reads a spread of 1.045 ns, since the mend's new buffer
   adds a stage ahead of u_mbist.read_stage1, then the latest sink. A
   buffer beside the driver instead (top_mend_sibling) moved the SRAMs'
   clock, missed setup by 0.282 ns and was taken back (c98eda7).
