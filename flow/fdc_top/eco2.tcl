@@ -194,7 +194,17 @@ read_constraints $block_sdc
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 read_constraints $block_dir/func.sdc
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+
+# The setup repair swaps no pins. Its pin swap move ignores the
+# dont_touch that keeps the diode nets out of the repairs: in the release
+# run of 77aca37 it stopped 7_eco at its first iteration with ODB-0372
+# ("Attempt to disconnect iterm _56309_/B of dont_touch net net25898", a
+# net that keep_diode_nets had kept: three gate inputs and six diodes in
+# 6_final). The fault is the one of the OpenROAD issue "repair_timing /
+# SwapPinsMove violates dont_touch net protection and crashes with
+# ODB-0372", whose workaround is -skip_pin_swap. The local rounds and the
+# engine's rounds still swap pins.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
