@@ -173,6 +173,19 @@ proc rebalance_top_tree {} {
 
 if {$eco_source eq "extraction"} {
     source $flow_lib/clock_pull.tcl
+
+    # The clock edits below are the round's own, and they may connect to a
+    # clock net that keep_diode_nets holds dont_touch for the repairs: in the
+    # release run of 27c2a30 the mend stopped 8_eco with ODB-0373 at
+    # clktop_y167_net (seven register clock pins and eleven diodes). The
+    # kept nets are freed for these edits and held again, by name, before
+    # the repairs, since an edit may remove a net.
+    set freed_nets {}
+    foreach net $diode_kept_nets {
+        lappend freed_nets [$net getName]
+        $net setDoNotTouch 0
+    }
+
     trim_delay_chains clk 3
     read_eco_parasitics
     realign_top_tree
@@ -185,6 +198,15 @@ if {$eco_source eq "extraction"} {
     # corner.
     mend_clock_sinks 0.2
     read_eco_parasitics
+
+    set diode_kept_nets {}
+    foreach name $freed_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} continue
+        $net setDoNotTouch 1
+        lappend diode_kept_nets $net
+    }
+    puts "eco2: [llength $diode_kept_nets] of [llength $freed_nets] diode nets held again after the clock edits"
 }
 
 # The test controls are constant in func.sdc, and the repair passes
