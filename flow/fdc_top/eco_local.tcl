@@ -12,9 +12,34 @@
 # second put u_sram_delay1's and u_sram_weight's clock pins behind a new
 # buffer and sign-off then read setup -0.114 ns on five paths from
 # u_sram_weight's read data to the MBIST capture registers.
+#
+# The mend may connect to a clock net that keep_diode_nets holds
+# dont_touch for the repairs, as it did in the second round of the release
+# run of 27c2a30 (ODB-0373 at clktop_y167_net), so those nets are freed
+# for it and held again after it. The mend removes no net.
 if {$eco_stage eq "9_eco"} {
     source $flow_lib/clock_pull.tcl
+    foreach net $diode_kept_nets {
+        $net setDoNotTouch 0
+    }
     mend_clock_sinks 0.2
+    foreach net $diode_kept_nets {
+        $net setDoNotTouch 1
+    }
+}
+
+# The round's setup repair (flow/lib/eco_local.tcl) runs after these
+# edits with the diode nets held dont_touch, and its pin swap move ignores
+# that: it stopped the top's 7_eco of the release run of 77aca37 with
+# ODB-0372 (flow/fdc_top/eco2.tcl). At the top, the round's setup repairs
+# therefore swap no pins; the engine's rounds, which have not met the
+# fault, keep the move.
+rename repair_timing repair_timing_with_pin_swap
+proc repair_timing {args} {
+    if {"-setup" in $args} {
+        lappend args -skip_pin_swap
+    }
+    repair_timing_with_pin_swap {*}$args
 }
 
 # The test controls are constant in func.sdc, and the repair and the
