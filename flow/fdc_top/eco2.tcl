@@ -175,16 +175,10 @@ if {$eco_source eq "extraction"} {
     source $flow_lib/clock_pull.tcl
 
     # The clock edits below are the round's own, and they may connect to a
-    # clock net that keep_diode_nets holds dont_touch for the repairs: in the
-    # release run of 27c2a30 the mend stopped 8_eco with ODB-0373 at
-    # clktop_y167_net (seven register clock pins and eleven diodes). The
-    # kept nets are freed for these edits and held again, by name, before
-    # the repairs, since an edit may remove a net.
-    set freed_nets {}
-    foreach net $diode_kept_nets {
-        lappend freed_nets [$net getName]
-        $net setDoNotTouch 0
-    }
+    # clock net held dont_touch for its diodes (flow/fdc_top/diode_hold.tcl):
+    # such nets are freed for them and held again before the repairs.
+    source $block_dir/diode_hold.tcl
+    set freed_nets [free_diode_nets $kit_antenna_cell]
 
     trim_delay_chains clk 3
     read_eco_parasitics
@@ -199,14 +193,8 @@ if {$eco_source eq "extraction"} {
     mend_clock_sinks 0.2
     read_eco_parasitics
 
-    set diode_kept_nets {}
-    foreach name $freed_nets {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL"} continue
-        $net setDoNotTouch 1
-        lappend diode_kept_nets $net
-    }
-    puts "eco2: [llength $diode_kept_nets] of [llength $freed_nets] diode nets held again after the clock edits"
+    set held [hold_diode_nets $freed_nets]
+    puts "eco2: $held of [llength $freed_nets] diode nets held again after the clock edits"
 }
 
 # The test controls are constant in func.sdc, and the repair passes

@@ -13,19 +13,17 @@
 # buffer and sign-off then read setup -0.114 ns on five paths from
 # u_sram_weight's read data to the MBIST capture registers.
 #
-# The mend may connect to a clock net that keep_diode_nets holds
-# dont_touch for the repairs, as it did in the second round of the release
-# run of 27c2a30 (ODB-0373 at clktop_y167_net), so those nets are freed
-# for it and held again after it. The mend removes no net.
+#
+# The mend may connect to a clock net held dont_touch for its diodes, as
+# it did in the second round of the release run (ODB-0373 at
+# clktop_y167_net), so such nets are freed for it and held again after it
+# (flow/fdc_top/diode_hold.tcl).
 if {$eco_stage eq "9_eco"} {
     source $flow_lib/clock_pull.tcl
-    foreach net $diode_kept_nets {
-        $net setDoNotTouch 0
-    }
+    source $block_dir/diode_hold.tcl
+    set freed_nets [free_diode_nets $kit_antenna_cell]
     mend_clock_sinks 0.2
-    foreach net $diode_kept_nets {
-        $net setDoNotTouch 1
-    }
+    puts "eco_local: [hold_diode_nets $freed_nets] of [llength $freed_nets] diode nets held again after the mend"
 }
 
 # The round's setup repair (flow/lib/eco_local.tcl) runs after these
