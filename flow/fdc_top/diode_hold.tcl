@@ -39,3 +39,18 @@ proc hold_diode_nets {names} {
     }
     return $held
 }
+
+# The round's antenna repair (flow/lib/eco_finish.tcl) puts its diodes on
+# nets that may be held: in the release run of e91564d its third antenna
+# round at the end of 8_eco stopped with ODB-0373 at net29266, which 7_eco
+# had held. At the top, each antenna repair therefore runs with the held
+# diode nets freed, and holds them again after it, whatever it returns.
+if {[info commands repair_antennas_with_nets_held] eq ""} {
+    rename repair_antennas repair_antennas_with_nets_held
+    proc repair_antennas {args} {
+        set names [free_diode_nets $::kit_antenna_cell]
+        set code [catch {repair_antennas_with_nets_held {*}$args} result options]
+        hold_diode_nets $names
+        return -options $options $result
+    }
+}

@@ -13,14 +13,14 @@
 # buffer and sign-off then read setup -0.114 ns on five paths from
 # u_sram_weight's read data to the MBIST capture registers.
 #
-#
 # The mend may connect to a clock net held dont_touch for its diodes, as
 # it did in the second round of the release run (ODB-0373 at
-# clktop_y167_net), so such nets are freed for it and held again after it
-# (flow/fdc_top/diode_hold.tcl).
+# clktop_y167_net), so such nets are freed for it and held again after it.
+# flow/fdc_top/diode_hold.tcl also frees them for each round's antenna
+# repair.
+source $block_dir/diode_hold.tcl
 if {$eco_stage eq "9_eco"} {
     source $flow_lib/clock_pull.tcl
-    source $block_dir/diode_hold.tcl
     set freed_nets [free_diode_nets $kit_antenna_cell]
     mend_clock_sinks 0.2
     puts "eco_local: [hold_diode_nets $freed_nets] of [llength $freed_nets] diode nets held again after the mend"
