@@ -22,11 +22,12 @@ and scan shift through cloned gates, hold across the engines' boundary,
 the loop budget and the bank clock pins in BIST and found no fault in
 those cases, two (C-12, C-13) from the work on that structure, one
 (C-14) from the top's local ECO rounds on it, one (C-15) from the
-release run of 1.1, and one (C-16) from running a tree stage again from
-the release run's placement. The status column gives the result of the test or
+release run of 1.1, one (C-16) from running a tree stage again from
+the release run's placement, and one (C-17) from the second release run
+of 1.1. The status column gives the result of the test or
 run named in the row, from make test for the bench runs and from the
 release run named in the row (release_1_0, commit 4e11b5b, or
-release_1_1, commit 1ecf315) for sign-off and the project's own checks on
+release_1_1, commit 1ecf315, or release_1_1b) for sign-off and the project's own checks on
 the layout, or from the run it names, or says that it has not been run.
 
 The findings are listed below. The top bench runs are named by their test
@@ -487,4 +488,26 @@ The findings are listed below.
 |      | um), with the code of 1ecf315 as |          |                                  |                                        |                              |
 |      | with later commits, so a build's |          |                                  |                                        |                              |
 |      | tree depended on where it ran.   |          |                                  |                                        |                              |
++------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
+| C-17 | In the second release run of 1.1 | major    | At the top only: the ECO rounds' | The release run release_1_1b,          | open: the top's 8_eco to     |
+|      | (release_1_1b) the top's ECO     |          | setup repairs run with           | continued in its build folder after    | 10_eco and sign-off at       |
+|      | rounds stopped four times on     |          | -skip_pin_swap (27c2a30,         | each fix (runs/release_1_1b.rst); the  | 2a1a79c had not ended when   |
+|      | nets that keep_diode_nets holds  |          | 3992cb5), the workaround that    | freeing, holding and the antenna       | this row was written.        |
+|      | dont_touch for the repairs,      |          | the OpenROAD issue               | wrapper were also tried on its 7_eco   |                              |
+|      | since their diodes alone put     |          | "repair_timing / SwapPinsMove    | database.                              |                              |
+|      | them over the fanout limit: the  |          | violates dont_touch net          |                                        |                              |
+|      | setup repair's pin swap move     |          | protection and crashes with      |                                        |                              |
+|      | disconnected a pin of one        |          | ODB-0372" gives for the same     |                                        |                              |
+|      | (ODB-0372, 7_eco); the clock     |          | fault; the clock edits of 8_eco, |                                        |                              |
+|      | sink mend connected a buffer to  |          | the mend of 9_eco and every      |                                        |                              |
+|      | a held clock net, twice          |          | antenna repair of 8_eco to       |                                        |                              |
+|      | (ODB-0373, 8_eco: the flag stays |          | 10_eco free each held net with a |                                        |                              |
+|      | in the database, so a net held   |          | diode on it and hold it again    |                                        |                              |
+|      | by 7_eco was not in 8_eco's      |          | after                            |                                        |                              |
+|      | list); and the third antenna     |          | (flow/fdc_top/diode_hold.tcl;    |                                        |                              |
+|      | round put a diode on a held net  |          | a64c83b, e91564d, 2a1a79c). The  |                                        |                              |
+|      | (ODB-0373, end of 8_eco). No     |          | engine's rounds are unchanged.   |                                        |                              |
+|      | development run had met them:    |          |                                  |                                        |                              |
+|      | which nets are held follows the  |          |                                  |                                        |                              |
+|      | layout.                          |          |                                  |                                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+

@@ -1,0 +1,152 @@
+.. ===========================================================================
+.. release_1_1b.rst    Second release run of Rionegro-FDC 1.1
+.. ===========================================================================
+
+Second release run of Rionegro-FDC 1.1 (release_1_1b)
+=====================================================
+
+The first release run of 1.1 (release_1_1, commit 1ecf315,
+runs/release_1_1.rst) failed the top's sign-off. The fixes made since
+(runs/clock_attempt_5.rst, review rows C-15 and C-16) had been tried only
+as development runs from copies of that run's build folder, so this run
+lays out both levels again from synthesis with them.
+
+It was started at 18:00 UTC on 2026-12-27 on a fresh clone of 77aca37,
+placed so that sign-off's lock check reads the locked limits, with an
+empty build folder (a link to a new, empty folder outside the clone).
+Nothing was built or copied into the folder beforehand. The flow's thread
+counts are fixed (4, and 8 for routing and the ECO rounds), and sign-off
+used its default of every core. A step script ran the targets of ``make
+signoff`` in its order, with the engine's sign-off beside the top's layout
+and the own checks beside the top's sign-off once the top's extraction
+existed, then ``make views``, as for release_1_1.
+
+1. Stops and continuations
+--------------------------
+
+The engine passed sign-off at 18:53. The top stopped four times in its
+ECO rounds, each time on a net that keep_diode_nets (flow/lib/diodes.tcl)
+holds dont_touch because its antenna diodes alone put it over the fanout
+limit of 8 (review row C-17). None of the development runs had met these
+faults: which nets are held depends on the layout, and the top's layout
+of this run is new from placement on, since its engine views are those of
+the new engine.
+
+Each fault was fixed in a commit, the step script was stopped by its
+process group, the clone was brought to the fix commit, and the remaining
+steps were run again in the same build folder. make's stamps compare the
+content of each stage's inputs, so only the stages whose inputs changed
+were made again; the engine's stages and the top's stages up to 6_final
+were kept throughout, and the engine's sign-off was run again at each
+commit with the same verdict and figures.
+
+==========  ===================================  =====================================  ==========
+Stopped     Where, and the fault                 Fix                                    Continued
+==========  ===================================  =====================================  ==========
+19:45       top 7_eco, first setup repair:       setup repair with -skip_pin_swap at    19:47 at
+            ODB-0372, the pin swap move          the top (27c2a30); the OpenROAD issue  27c2a30
+            disconnected _56309_/B from the      "repair_timing / SwapPinsMove
+            held net net25898                    violates dont_touch net protection
+                                                 and crashes with ODB-0372" names the
+                                                 same fault and workaround
+20:22       top 8_eco, clock sink mend:          the top's clock edits free the held    20:23 at
+            ODB-0373, a new buffer connected     nets and hold them again (a64c83b);    a64c83b
+            to the held clock net                the first local round's mend and
+            clktop_y167_net                      setup repair the same (3992cb5)
+21:01       top 8_eco again, the same net:       every held net with a diode on it is   21:03 at
+            the flag stays in the database, and  freed, the ones held by an earlier     e91564d
+            7_eco had held it                    round included
+                                                 (flow/fdc_top/diode_hold.tcl,
+                                                 e91564d)
+22:22       top 8_eco, third antenna round at    each antenna repair at the top runs    22:25 at
+            its end: ODB-0373, a diode put on    with the held nets freed (2a1a79c)     2a1a79c
+            net29266, held by 7_eco
+==========  ===================================  =====================================  ==========
+
+The top's 7_eco was made again at a64c83b and at e91564d, since the file
+that its stamp lists had changed, and both times came out byte-identical
+to the first (its DEF and netlist compared by checksum): the changes are
+read only in the second round's extraction branch. At the last
+continuation (2a1a79c) 7_eco was kept as made, by make's -o option on
+build/fdc_top/7_eco.odb in every step, instead of a fourth identical run
+of 30 minutes: the one changed file, flow/fdc_top/diode_hold.tcl, is
+sourced only in that branch and in the local rounds. The own checks were
+run by make with the target list of make signoff-checks, since make does
+not pass -o to the sub-make that signoff-checks starts. This is stated
+here because it departs from a plain make signoff.
+
+2. Times
+--------
+
+The run's steps and their end times (UTC, 2026-12-27) are listed below,
+from the step script's log and the stages' file times.
+
+==============================================  ==========
+Step                                            Ended
+==============================================  ==========
+start, commit 77aca37                           18:00
+engine synthesis to placement (3_place)         18:01
+engine tree stage (4_cts)                       18:06
+engine detailed routing (5_route, 6_final)      18:22
+engine ECO rounds 7_eco and 8_eco               18:33
+engine local rounds 9_eco and 10_eco            18:39
+engine views (both corners) and GDS             18:43
+engine sign-off (signoff run)                   18:53
+top synthesis and floorplan                     18:43
+top placement (3_place)                         18:54
+top tree stage (4_cts)                          19:04
+top detailed routing and 6_final                19:41
+top ECO round 7_eco (stopped, see section 1)    19:45
+top ECO round 7_eco at 27c2a30                  20:17
+top ECO round 8_eco, three stops (section 1)    22:22
+top ECO round 8_eco at 2a1a79c                  not ended when committed
+==============================================  ==========
+
+3. Sign-off
+-----------
+
+fdc_engine gives SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels
+and faults not applicable), at 77aca37 and again at 27c2a30, a64c83b,
+e91564d and 2a1a79c with the same figures, from sign-off's report.
+
+=====================================  ===============
+Figure                                 fdc_engine
+=====================================  ===============
+Setup slack, every mode and corner     +0.236 ns
+Hold slack, every mode and corner      +0.082 ns
+Port skew, clk, func, slow             0.189 ns
+Clock skew, func, slow                 0.376 ns
+Clock pin slew, typical                120 ps
+Static IR drop                         0.071% (0.846 mV)
+Power, workload, typical               30.82 mW
+DRC, LVS, antennas                     clean (DRC in 612 s)
+Gate-level runs                        22 of 22
+Mutants, all / control                 90% / 90%
+Line / branch coverage                 100% / 100%
+Synthesized cells (sign-off's count)   32,026
+Placed cells (sign-off's count)        34,362
+=====================================  ===============
+
+The engine's placement (3_place, worst setup slack +0.034 ns on scaled
+estimates) reads as release_1_1's; from the tree stage on, the stages
+differ from release_1_1's, since the tree stage now orders its gate groups
+by name (review row C-16) and the ECO rounds mend clock sinks by cluster
+(row C-15). The run engine_mend_cluster, the ECO rounds alone on
+release_1_1's tree, gave +0.172 ns and +0.080 ns.
+
+The top's sign-off had not run when this record was committed.
+
+4. Not run or not passed
+------------------------
+
+- The top's layout from 8_eco on, its sign-off, the own checks and make
+  views had not ended when this record was committed.
+- This is not a plain make signoff from an empty folder at one commit:
+  the run was continued four times in its folder after fixes, the last
+  time with 7_eco kept by make's -o option (section 1).
+- The top's layout picture of this run is not drawn yet. The engine's
+  final stage is drawn in runs/img/fdc_engine_10_eco.png by
+  flow/lib/image.py, with the make target's command called directly.
+- CI (.ci/run, empty HOME) passed on a fresh clone of 77aca37 (32 passed,
+  962 s); the fix commits change only the top's ECO scripts, which CI does
+  not run.

@@ -22,6 +22,17 @@ those files.
 
 ## Status
 
+A second release run of 1.1 (runs/release_1_1b.rst, release_1_1b) was
+started on a fresh clone of 77aca37 beside the locked limits with
+`build/` empty. It gives **SIGNOFF PASS at fdc_engine** (30 checks; setup
++0.236 ns, hold +0.082 ns, clock pin slew 120 ps). The top's ECO rounds
+stopped four times on nets held dont_touch for their antenna diodes
+(review row C-17); each fault was fixed (27c2a30 to 2a1a79c) and the run
+continued in its build folder, the last time with the top's 7_eco kept as
+made. The top's layout from 8_eco on, its sign-off and the own checks had
+not ended when this was committed, so the figures below are still those of
+the first release run.
+
 Release 1.1 is commit 1ecf315. Its release run (runs/release_1_1.rst),
 `make signoff` on a fresh clone beside the locked limits with `build/`
 empty (its `make views` and the top's DRC had not ended when this was
