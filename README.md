@@ -17,8 +17,8 @@ release run release_1_1, commit 1ecf315, the engines drawn as their
 abstracts): the four engines in the north, the band with the top logic and
 its four SRAMs in the south, and the side margins that carry the engines'
 pins and clock trunks. runs/img/fdc_engine_10_eco.png shows the engine's
-final stage of the same run. Release 1.0's pictures are in the history of
-those files.
+final stage of the second release run of 1.1 (release_1_1b, commit
+77aca37). The earlier pictures are in the history of those files.
 
 ## Status
 
