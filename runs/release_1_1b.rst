@@ -99,7 +99,8 @@ top detailed routing and 6_final                19:41
 top ECO round 7_eco (stopped, see section 1)    19:45
 top ECO round 7_eco at 27c2a30                  20:17
 top ECO round 8_eco, three stops (section 1)    22:22
-top ECO round 8_eco at 2a1a79c                  not ended when committed
+top ECO round 8_eco at 2a1a79c                  23:22
+top local rounds 9_eco and 10_eco               not ended when committed
 ==============================================  ==========
 
 3. Sign-off
@@ -134,13 +135,18 @@ by name (review row C-16) and the ECO rounds mend clock sinks by cluster
 (row C-15). The run engine_mend_cluster, the ECO rounds alone on
 release_1_1's tree, gave +0.172 ns and +0.080 ns.
 
-The top's sign-off had not run when this record was committed.
+The top's sign-off had not run when this record was committed. The
+first local round (9_eco) read setup -1.138 ns (TNS -6.958 ns) on
+sign-off's extraction of 8_eco, at u_mbist.capture[0][56] from
+u_sram_weight's read data, and its setup repair left it there; the
+development run top_mend_fix, whose 8_eco had no cluster mend, began its
+9_eco at -0.468 ns.
 
 4. Not run or not passed
 ------------------------
 
-- The top's layout from 8_eco on, its sign-off, the own checks and make
-  views had not ended when this record was committed.
+- The top's local rounds, its sign-off, the own checks and make views had
+  not ended when this record was committed.
 - This is not a plain make signoff from an empty folder at one commit:
   the run was continued four times in its folder after fixes, the last
   time with 7_eco kept by make's -o option (section 1).
@@ -148,5 +154,6 @@ The top's sign-off had not run when this record was committed.
   final stage is drawn in runs/img/fdc_engine_10_eco.png by
   flow/lib/image.py, with the make target's command called directly.
 - CI (.ci/run, empty HOME) passed on a fresh clone of 77aca37 (32 passed,
-  962 s); the fix commits change only the top's ECO scripts, which CI does
+  962 s) and on 82ac8c5, after the fixes (32 passed, 1,449 s, beside the
+  run); the fix commits change only the top's ECO scripts, which CI does
   not run.

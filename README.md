@@ -29,9 +29,11 @@ started on a fresh clone of 77aca37 beside the locked limits with
 stopped four times on nets held dont_touch for their antenna diodes
 (review row C-17); each fault was fixed (27c2a30 to 2a1a79c) and the run
 continued in its build folder, the last time with the top's 7_eco kept as
-made. The top's layout from 8_eco on, its sign-off and the own checks had
-not ended when this was committed, so the figures below are still those of
-the first release run.
+made. Its first local round read setup -1.138 ns on sign-off's extraction
+of 8_eco, from u_sram_weight's read data to u_mbist.capture[0][56]. The
+top's local rounds, its sign-off and the own checks had not ended when
+this was committed, so the figures below are still those of the first
+release run. CI passed on 82ac8c5 (32 passed).
 
 Release 1.1 is commit 1ecf315. Its release run (runs/release_1_1.rst),
 `make signoff` on a fresh clone beside the locked limits with `build/`
