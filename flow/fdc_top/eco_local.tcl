@@ -32,12 +32,26 @@ if {$eco_stage eq "9_eco"} {
 # ODB-0372 (flow/fdc_top/eco2.tcl). At the top, the round's setup repairs
 # therefore swap no pins; the engine's rounds, which have not met the
 # fault, keep the move.
+#
+# Without the move, the setup repair of 10_eco in the release run of
+# 2a1a79c buffered a net whose global route reached one of its two pins
+# and stopped with RSZ-0074, the fault for which the round's second load
+# repair is already caught (flow/lib/eco_local.tcl). The error comes while
+# the repair builds a buffer tree from the global routes, before it edits
+# that net, so the setup repair is then left where it stopped, the log
+# says so, and sign-off's slack check shows what is left.
 rename repair_timing repair_timing_with_pin_swap
 proc repair_timing {args} {
-    if {"-setup" in $args} {
-        lappend args -skip_pin_swap
+    if {"-setup" ni $args} {
+        return [repair_timing_with_pin_swap {*}$args]
     }
-    repair_timing_with_pin_swap {*}$args
+    lappend args -skip_pin_swap
+    if {[catch {repair_timing_with_pin_swap {*}$args} message options]} {
+        if {![string match "*RSZ-0074*" $message] && ![string match "*Failed to build tree from global routes*" $message]} {
+            return -options $options $message
+        }
+        puts "eco_local: setup repair stopped: $message"
+    }
 }
 
 # The test controls are constant in func.sdc, and the repair and the
