@@ -25,12 +25,13 @@ existed, then ``make views``, as for release_1_1.
 --------------------------
 
 The engine passed sign-off at 18:53. The top stopped four times in its
-ECO rounds, each time on a net that keep_diode_nets (flow/lib/diodes.tcl)
+ECO rounds on a net that keep_diode_nets (flow/lib/diodes.tcl)
 holds dont_touch because its antenna diodes alone put it over the fanout
 limit of 8 (review row C-17). None of the development runs had met these
 faults: which nets are held depends on the layout, and the top's layout
 of this run is new from placement on, since its engine views are those of
-the new engine.
+the new engine. A fifth stop followed in 10_eco, where the setup repair,
+now without pin swaps, met the known global-route fault RSZ-0074.
 
 Each fault was fixed in a commit, the step script was stopped by its
 process group, the clone was brought to the fix commit, and the remaining
@@ -61,6 +62,11 @@ Stopped     Where, and the fault                 Fix                            
 22:22       top 8_eco, third antenna round at    each antenna repair at the top runs    22:25 at
             its end: ODB-0373, a diode put on    with the held nets freed (2a1a79c)     2a1a79c
             net29266, held by 7_eco
+23:34       top 10_eco, setup repair: RSZ-0074   at the top, a setup repair stopped by  23:42 at
+            on net _17969_, whose global route   RSZ-0074 is left where it stopped and  817bb65
+            reached one of its two pins          the log says so, as the round's
+                                                 second load repair already was
+                                                 (817bb65)
 ==========  ===================================  =====================================  ==========
 
 The top's 7_eco was made again at a64c83b and at e91564d, since the file
@@ -70,7 +76,9 @@ read only in the second round's extraction branch. At the last
 continuation (2a1a79c) 7_eco was kept as made, by make's -o option on
 build/fdc_top/7_eco.odb in every step, instead of a fourth identical run
 of 30 minutes: the one changed file, flow/fdc_top/diode_hold.tcl, is
-sourced only in that branch and in the local rounds. The own checks were
+sourced only in that branch and in the local rounds. At the fifth
+continuation (817bb65) 9_eco was kept the same way: the change catches RSZ-0074 in the setup
+repair, and 9_eco's log has none, so it would have run as it did. The own checks were
 run by make with the target list of make signoff-checks, since make does
 not pass -o to the sub-make that signoff-checks starts. This is stated
 here because it departs from a plain make signoff.
@@ -100,7 +108,9 @@ top ECO round 7_eco (stopped, see section 1)    19:45
 top ECO round 7_eco at 27c2a30                  20:17
 top ECO round 8_eco, three stops (section 1)    22:22
 top ECO round 8_eco at 2a1a79c                  23:22
-top local rounds 9_eco and 10_eco               not ended when committed
+top local round 9_eco                           23:31
+top local round 10_eco (stopped, see section 1) 23:34
+top local round 10_eco at 817bb65, GDS          not ended when committed
 ==============================================  ==========
 
 3. Sign-off
@@ -142,14 +152,43 @@ u_sram_weight's read data, and its setup repair left it there; the
 development run top_mend_fix, whose 8_eco had no cluster mend, began its
 9_eco at -0.468 ns.
 
-4. Not run or not passed
+4. The top's setup miss
+-----------------------
+
+A timing session on 9_eco with sign-off's extraction of 9_eco (a scratch
+probe script, report_checks with the clock paths expanded, slow corner)
+gives the worst path as -0.893 ns, from u_sram_weight's read data
+A_DOUT[56] to u_mbist.capture[0][56]:
+
+.. code-block:: text
+
+   clktop_y374/X (sg13g2_buf_16)                 3.793
+   clk_sink_buf_4/X (sg13g2_buf_16)        0.388 4.180
+   u_sram_weight.u_macro/A_CLK                   4.182
+   u_sram_weight.u_macro/A_DOUT[56]        5.495 9.677
+   sram_pin_buf_33428722/X (sg13g2_buf_16) 0.161 9.838
+   wire26303/X (sg13g2_buf_16)             1.430 11.268
+   capture clock at u_mbist.capture[0][56]/CLK  10.645 (3.145 after the edge)
+   slack                                        -0.893
+
+clk_sink_buf_4 is a buffer that the clock sink mend of 8_eco added for a
+cluster of clktop_y374's slow sinks: u_mbist.out_write and the A_CLK and
+A_BIST_CLK pins of u_sram_delay1 and u_sram_weight (8_eco.v). The mend
+moved the two SRAMs' clock 0.39 ns later, so u_sram_weight's read data
+launches about 1.04 ns after the capture registers' clock, and its route
+to them takes 1.43 ns on one buffer. This is the case of review row C-15
+in which the variants that moved the SRAMs' clock missed setup
+(top_mend_local, top_mend_sibling); the cluster mend in 8_eco had not
+been laid out with the first local round's mend in one run before.
+
+5. Not run or not passed
 ------------------------
 
 - The top's local rounds, its sign-off, the own checks and make views had
   not ended when this record was committed.
 - This is not a plain make signoff from an empty folder at one commit:
-  the run was continued four times in its folder after fixes, the last
-  time with 7_eco kept by make's -o option (section 1).
+  the run was continued five times in its folder after fixes, the last
+  two with 7_eco, and then 9_eco too, kept by make's -o option (section 1).
 - The top's layout picture of this run is not drawn yet. The engine's
   final stage is drawn in runs/img/fdc_engine_10_eco.png by
   flow/lib/image.py, with the make target's command called directly.
