@@ -13,12 +13,12 @@ AHB-Lite registers, test access port, memory BIST and four single-port SRAMs.
 ![Routed top level](runs/img/fdc_top_10_eco.png)
 
 The picture shows the routed top level at its final stage (10_eco of the
-release run release_1_1, commit 1ecf315, the engines drawn as their
-abstracts): the four engines in the north, the band with the top logic and
+second release run of 1.1, release_1_1b, commit 817bb65, the engines drawn
+as their abstracts): the four engines in the north, the band with the top logic and
 its four SRAMs in the south, and the side margins that carry the engines'
 pins and clock trunks. runs/img/fdc_engine_10_eco.png shows the engine's
-final stage of the second release run of 1.1 (release_1_1b, commit
-77aca37). The earlier pictures are in the history of those files.
+final stage of the same run (commit 77aca37; the engine's stages did not
+change after it). The earlier pictures are in the history of those files.
 
 ## Status
 
