@@ -470,10 +470,18 @@ The findings are listed below.
 |      | 3.61 ns, and the top's sign-off  |          |                                  |                                        | variants that moved the      |
 |      | fails: setup -0.769 ns on 117    |          |                                  |                                        | SRAMs' clock in a local      |
 |      | endpoints from u_sram_weight's   |          |                                  |                                        | round missed setup by 0.114  |
-|      | read data, hold -0.051 ns at     |          |                                  |                                        | and 0.282 ns. The flow as it |
-|      | u_mbist.bist_fail[3], and 178.65 |          |                                  |                                        | stands has not been run from |
-|      | ps of clock slew at              |          |                                  |                                        | 7_eco in one piece.          |
-|      | u_mbist.read_stage1.             |          |                                  |                                        |                              |
+|      | read data, hold -0.051 ns at     |          |                                  |                                        | and 0.282 ns. open: in       |
+|      | u_mbist.bist_fail[3], and 178.65 |          |                                  |                                        | release_1_1b, the flow's     |
+|      | ps of clock slew at              |          |                                  |                                        | first run of the cluster     |
+|      | u_mbist.read_stage1.             |          |                                  |                                        | mend in 8_eco with the first |
+|      |                                  |          |                                  |                                        | local round's mend, the mend |
+|      |                                  |          |                                  |                                        | put u_sram_weight's and      |
+|      |                                  |          |                                  |                                        | u_sram_delay1's clock pins   |
+|      |                                  |          |                                  |                                        | behind a cluster buffer and  |
+|      |                                  |          |                                  |                                        | the top missed setup by      |
+|      |                                  |          |                                  |                                        | 0.892 ns on those read       |
+|      |                                  |          |                                  |                                        | paths, with one clock pin at |
+|      |                                  |          |                                  |                                        | 161.36 ps.                   |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
 | C-16 | Both levels' tree stages sorted  | minor    | Gate groups are ordered by class | The engine's tree stage from           | passing: both runs give a    |
 |      | their gate groups by keys that   |          | and gate name                    | release_1_1's 3_place with the fix,    | byte-identical DEF and       |
@@ -489,25 +497,28 @@ The findings are listed below.
 |      | with later commits, so a build's |          |                                  |                                        |                              |
 |      | tree depended on where it ran.   |          |                                  |                                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
-| C-17 | In the second release run of 1.1 | major    | At the top only: the ECO rounds' | The release run release_1_1b,          | open: the top's 8_eco to     |
-|      | (release_1_1b) the top's ECO     |          | setup repairs run with           | continued in its build folder after    | 10_eco and sign-off at       |
-|      | rounds stopped four times on     |          | -skip_pin_swap (27c2a30,         | each fix (runs/release_1_1b.rst); the  | 2a1a79c had not ended when   |
-|      | nets that keep_diode_nets holds  |          | 3992cb5), the workaround that    | freeing, holding and the antenna       | this row was written.        |
-|      | dont_touch for the repairs,      |          | the OpenROAD issue               | wrapper were also tried on its 7_eco   |                              |
-|      | since their diodes alone put     |          | "repair_timing / SwapPinsMove    | database.                              |                              |
-|      | them over the fanout limit: the  |          | violates dont_touch net          |                                        |                              |
-|      | setup repair's pin swap move     |          | protection and crashes with      |                                        |                              |
-|      | disconnected a pin of one        |          | ODB-0372" gives for the same     |                                        |                              |
-|      | (ODB-0372, 7_eco); the clock     |          | fault; the clock edits of 8_eco, |                                        |                              |
-|      | sink mend connected a buffer to  |          | the mend of 9_eco and every      |                                        |                              |
-|      | a held clock net, twice          |          | antenna repair of 8_eco to       |                                        |                              |
-|      | (ODB-0373, 8_eco: the flag stays |          | 10_eco free each held net with a |                                        |                              |
-|      | in the database, so a net held   |          | diode on it and hold it again    |                                        |                              |
-|      | by 7_eco was not in 8_eco's      |          | after                            |                                        |                              |
-|      | list); and the third antenna     |          | (flow/fdc_top/diode_hold.tcl;    |                                        |                              |
+| C-17 | In the second release run of 1.1 | major    | At the top only: the ECO rounds' | The release run release_1_1b,          | open: with the fixes the top |
+|      | (release_1_1b) the top's ECO     |          | setup repairs run with           | continued in its build folder after    | reached 10_eco and its       |
+|      | rounds stopped four times on     |          | -skip_pin_swap (27c2a30,         | each fix (runs/release_1_1b.rst); the  | sign-off, where electrical   |
+|      | nets that keep_diode_nets holds  |          | 3992cb5), the workaround that    | freeing, holding and the antenna       | fails on 34 pins (2.813 ns   |
+|      | dont_touch for the repairs,      |          | the OpenROAD issue               | wrapper were also tried on its 7_eco   | against 2.507 ns) of the     |
+|      | since their diodes alone put     |          | "repair_timing / SwapPinsMove    | database.                              | scan-enable net net29321,    |
+|      | them over the fanout limit: the  |          | violates dont_touch net          |                                        | held since 8_eco for its 25  |
+|      | setup repair's pin swap move     |          | protection and crashes with      |                                        | diodes: the local rounds'    |
+|      | disconnected a pin of one        |          | ODB-0372" gives for the same     |                                        | slew edits free only the     |
+|      | (ODB-0372, 7_eco); the clock     |          | fault; the clock edits of 8_eco, |                                        | nets that their own round    |
+|      | sink mend connected a buffer to  |          | the mend of 9_eco and every      |                                        | held, and passed it by.      |
+|      | a held clock net, twice          |          | antenna repair of 8_eco to       |                                        | Those edits must free every  |
+|      | (ODB-0373, 8_eco: the flag stays |          | 10_eco free each held net with a |                                        | diode-held net. The fixes    |
+|      | in the database, so a net held   |          | diode on it and hold it again    |                                        | ran only in this run, 7_eco  |
+|      | by 7_eco was not in 8_eco's      |          | after                            |                                        | and 9_eco kept as made at    |
+|      | list); and the third antenna     |          | (flow/fdc_top/diode_hold.tcl;    |                                        | the last two continuations.  |
 |      | round put a diode on a held net  |          | a64c83b, e91564d, 2a1a79c). The  |                                        |                              |
 |      | (ODB-0373, end of 8_eco). No     |          | engine's rounds are unchanged.   |                                        |                              |
-|      | development run had met them:    |          |                                  |                                        |                              |
-|      | which nets are held follows the  |          |                                  |                                        |                              |
-|      | layout.                          |          |                                  |                                        |                              |
+|      | development run had met them:    |          | Without pin swaps, the top's     |                                        |                              |
+|      | which nets are held follows the  |          | local setup repair then stopped  |                                        |                              |
+|      | layout.                          |          | 10_eco on RSZ-0074, and is left  |                                        |                              |
+|      |                                  |          | where it stopped, with a log     |                                        |                              |
+|      |                                  |          | line, as the second load repair  |                                        |                              |
+|      |                                  |          | already was (817bb65).           |                                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
