@@ -145,14 +145,102 @@ by name (review row C-16) and the ECO rounds mend clock sinks by cluster
 (row C-15). The run engine_mend_cluster, the ECO rounds alone on
 release_1_1's tree, gave +0.172 ns and +0.080 ns.
 
-The top's sign-off had not run when this record was committed. The
-first local round (9_eco) read setup -1.138 ns (TNS -6.958 ns) on
-sign-off's extraction of 8_eco, at u_mbist.capture[0][56] from
-u_sram_weight's read data, and its setup repair left it there; the
-development run top_mend_fix, whose 8_eco had no cluster mend, began its
-9_eco at -0.468 ns.
+The top's sign-off (signoff run on 10_eco at 817bb65, from 23:55) fails
+three checks, as sign-off printed them:
 
-4. The top's setup miss
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed
+     fail slew/func/slow_1p08V_125C: 34 pins over; worst _75017__clone9/SCE 2.813 ns
+          (at most 2.507), ANTENNA_284/A 2.813 ns (the same in shift and mbist)
+   FAIL  slack        55 of 57 items passed
+     fail setup/func/slow_1p08V_125C: -0.89248 ns, u_sram_weight.u_macro/A_DOUT[56]
+          to u_mbist.capture[0][56]$_DFFE_PP_/D; 27 of 9107 endpoints miss, by 5.489 ns in all
+     (the same in mbist)
+   FAIL  clocks       30 of 33 items passed
+     fail slew/func/typ_1p20V_25C: 161.36 ps (at most 150),
+          u_mbist.bist_fail[0]$_DFF_PN0_/CLK; 1 of 3611 pins over (the same in shift and mbist)
+
+Lock, design, size, structure, crossings, bench (block_cycles 640,
+loop_cycles 2333), equiv, placement, antenna, grid, parasitics, corners,
+coverage, macros, constrained, exceptions, sdc, power, routing, gatesim
+(24 of 24), ir, mutants, rtl and lvs pass. @TOPDRC@
+
+The first local round (9_eco) had read setup -1.138 ns (TNS -6.958 ns) on
+sign-off's extraction of 8_eco, at u_mbist.capture[0][56], and its setup
+repair left it there; the development run top_mend_fix, whose 8_eco had
+the mend without clusters, began its 9_eco at -0.468 ns.
+
+The slew miss is on net29321, a scan-enable net of eight gate-clone SCE
+pins and 25 diodes on a buf_1 (fanout29327). 8_eco held it dont_touch
+for its diodes, and the flag stayed in 9_eco's and 10_eco's databases.
+The top's local rounds free, for their flow-mode slew edits, only the
+nets that their own round's keep_diode_nets listed, so those edits passed
+net29321 by without a log line (checked on the 7_eco to 10_eco databases:
+dont_touch 0 in 7_eco, 1 from 8_eco on).
+
+4. Own scripts
+--------------
+
+The own checks ran by make beside the top's sign-off once its extraction
+existed. make check-flat-timing also ran a second time, into its own
+output folder (FLAT_DIR=build/checks/timing_early) in the same build
+folder, so that its figures were at hand before the other checks ended.
+
+=========================  ========  =============================================
+Script                     Result    Figures
+=========================  ========  =============================================
+check-scan-shift           PASS      2 engine chains of 921, 12 top chains (eight
+                                     of 921 through the engines, 1,652, 1,651,
+                                     165, 143), 51 engine and 428 top reset nets
+                                     probed, no mismatch
+check-four-state           PASS      no unknown control output after reset at
+                                     either level
+check-netlist-bist         PASS      all 20 SRAMs, flat top with engine netlists
+check-power                PASS      idle 6.0% (15%), single-branch 76.4% (80%),
+                                     168.1 mW of standard cells at full load,
+                                     95.8% of flip-flops gated (90%)
+check-sram-enable          PASS      0 of 20 SRAMs enabled in idle, 0 of
+                                     u_eng_xb's 4 banks in single-branch
+check-flat-timing          FAIL      insertion 3.985 ns (5.1), spread 1.024 ns
+                                     (0.7), pair skew 0.802 ns (0.7), across the
+                                     boundary 0.496 ns; setup -0.892 ns, hold
+                                     +0.082 ns (fast), across +0.510/+0.328 ns
+@SCRIPTS@
+=========================  ========  =============================================
+
+Flat timing (second instance) reads the engine pins at 1.724 to 1.731 ns
+and the latest engine sink at 3.602 ns; the earliest sink is
+u_mbist.bist_done[11] at 2.961 ns and the latest u_sram_weight's A_CLK at
+3.985 ns, behind the mend's buffer (slow corner). The fast corner's spread
+is 0.606 ns. A top-only timing session on 10_eco with sign-off's
+extraction (a scratch probe, not a project check; it reads about 0.2 ns
+later than flat timing) lists the latest top sinks as the SRAM pins and
+u_mbist.out_write behind clk_sink_buf_4 (4.184 ns), the MBIST stage
+registers (4.147 ns) and u_weight_sweep.weight_word[44] (4.037 ns), and
+the earliest as MBIST status registers (3.109 ns): without the sinks that
+the mend moved, the spread would still be about 0.93 ns in that session.
+
+5. Clock budget, before and after
+---------------------------------
+
+The parts are read on sign-off's extraction at the slow corner by make
+check-flat-timing, from the pin of the level named.
+
+=============================================  ======  ============  ============  ============
+Part                                           Budget  release_1_0   release_1_1   release_1_1b
+=============================================  ======  ============  ============  ============
+top trunk, corner pin to each engine pin       1.7     1.94 to 2.18  1.785-1.793   1.724-1.731
+engine, clk pin to registers and bank pins     2.4     3.70 to 4.47  at most 1.890 at most 1.878
+latest sink, both levels                       5.1     6.880         4.557         3.985
+spread over every clk sink                     0.7     2.218         1.474         1.024
+timed-pair skew                                0.7     2.217         1.212         0.802
+=============================================  ======  ============  ============  ============
+
+The engine part of release_1_1b is the latest engine sink less the
+earliest engine pin (3.602 - 1.724 ns).
+
+6. The top's setup miss
 -----------------------
 
 A timing session on 9_eco with sign-off's extraction of 9_eco (a scratch
@@ -181,18 +269,27 @@ in which the variants that moved the SRAMs' clock missed setup
 (top_mend_local, top_mend_sibling); the cluster mend in 8_eco had not
 been laid out with the first local round's mend in one run before.
 
-5. Not run or not passed
+7. Not run or not passed
 ------------------------
 
-- The top's local rounds, its sign-off, the own checks and make views had
-  not ended when this record was committed.
+- The top fails sign-off (slack, clocks, electrical; section 3), and flat
+  timing fails the spread, the pair skew and setup. The design is not
+  signed off, and ``signoff run --release`` was not run at either level.
+  The three top checks stand in signoff/pending with their causes, beside
+  the flat_timing row.
 - This is not a plain make signoff from an empty folder at one commit:
   the run was continued five times in its folder after fixes, the last
   two with 7_eco, and then 9_eco too, kept by make's -o option (section 1).
-- The top's layout picture of this run is not drawn yet. The engine's
-  final stage is drawn in runs/img/fdc_engine_10_eco.png by
+  A plain run at the final commit has not been made.
+- make views was stopped with the fifth stop and was not run again: the
+  run's hand-off views are not written. @VIEWS@
+- The layout pictures runs/img/fdc_top_10_eco.png and
+  runs/img/fdc_engine_10_eco.png were drawn from this run's final stages by
   flow/lib/image.py, with the make target's command called directly.
 - CI (.ci/run, empty HOME) passed on a fresh clone of 77aca37 (32 passed,
-  962 s) and on 82ac8c5, after the fixes (32 passed, 1,449 s, beside the
-  run); the fix commits change only the top's ECO scripts, which CI does
-  not run.
+  962 s) and on 82ac8c5, after the first four fixes (32 passed, 1,449 s,
+  beside the run); the later commits change the top's local rounds and
+  the records, which CI does not run.
+- Not checked again: the fixes of section 1 ran only in this run; the
+  engine's ECO rounds still swap pins and free no held net, and have not
+  met these faults.
