@@ -164,7 +164,7 @@ three checks, as sign-off printed them:
 Lock, design, size, structure, crossings, bench (block_cycles 640,
 loop_cycles 2333), equiv, placement, antenna, grid, parasitics, corners,
 coverage, macros, constrained, exceptions, sdc, power, routing, gatesim
-(24 of 24), ir, mutants, rtl and lvs pass. @TOPDRC@
+(24 of 24), ir, mutants, rtl and lvs pass. Its DRC had not ended when this record was committed.
 
 The first local round (9_eco) had read setup -1.138 ns (TNS -6.958 ns) on
 sign-off's extraction of 8_eco, at u_mbist.capture[0][56], and its setup
@@ -206,7 +206,8 @@ check-flat-timing          FAIL      insertion 3.985 ns (5.1), spread 1.024 ns
                                      (0.7), pair skew 0.802 ns (0.7), across the
                                      boundary 0.496 ns; setup -0.892 ns, hold
                                      +0.082 ns (fast), across +0.510/+0.328 ns
-@SCRIPTS@
+check-engine-model,       not       had not ended when this record was committed
+check-ir, check-tm2       ended
 =========================  ========  =============================================
 
 Flat timing (second instance) reads the engine pins at 1.724 to 1.731 ns
@@ -281,8 +282,9 @@ been laid out with the first local round's mend in one run before.
   the run was continued five times in its folder after fixes, the last
   two with 7_eco, and then 9_eco too, kept by make's -o option (section 1).
   A plain run at the final commit has not been made.
-- make views was stopped with the fifth stop and was not run again: the
-  run's hand-off views are not written. @VIEWS@
+- make views follows the top's sign-off in the step script and had not
+  run when this record was committed; the run's hand-off views are
+  therefore not written yet.
 - The layout pictures runs/img/fdc_top_10_eco.png and
   runs/img/fdc_engine_10_eco.png were drawn from this run's final stages by
   flow/lib/image.py, with the make target's command called directly.
