@@ -110,7 +110,11 @@ top ECO round 8_eco, three stops (section 1)    22:22
 top ECO round 8_eco at 2a1a79c                  23:22
 top local round 9_eco                           23:31
 top local round 10_eco (stopped, see section 1) 23:34
-top local round 10_eco at 817bb65, GDS          not ended when committed
+top local round 10_eco at 817bb65, GDS          23:48
+engine sign-off again at 817bb65                23:54
+own checks (the targets of make signoff-checks) 00:58
+top sign-off (signoff run, DRC 4,107 s)         01:03
+make views                                      @VIEWS@
 ==============================================  ==========
 
 3. Sign-off
@@ -164,7 +168,13 @@ three checks, as sign-off printed them:
 Lock, design, size, structure, crossings, bench (block_cycles 640,
 loop_cycles 2333), equiv, placement, antenna, grid, parasitics, corners,
 coverage, macros, constrained, exceptions, sdc, power, routing, gatesim
-(24 of 24), ir, mutants, rtl and lvs pass. Its DRC had not ended when this record was committed.
+(24 of 24), ir (0.33% VSS, 3.90 mV), mutants, rtl, lvs, drc (clean, 4,107 s), levels and
+goals pass; record fails, since the recorded setup slack (+0.071 ns) and
+excepted endpoints (958) are those of an earlier run and this run reads
+-0.892 ns and 962. The verdict line: SIGNOFF FAIL fdc_top (not signed
+off): 27 passed; failed: slack, clocks, electrical, record; not
+applicable: frozen, rebuilt, faults. Hold +0.083 ns, port skew 0.496 ns
+(0.5), 47,246 placed cells by sign-off's count.
 
 The first local round (9_eco) had read setup -1.138 ns (TNS -6.958 ns) on
 sign-off's extraction of 8_eco, at u_mbist.capture[0][56], and its setup
@@ -185,7 +195,9 @@ dont_touch 0 in 7_eco, 1 from 8_eco on).
 The own checks ran by make beside the top's sign-off once its extraction
 existed. make check-flat-timing also ran a second time, into its own
 output folder (FLAT_DIR=build/checks/timing_early) in the same build
-folder, so that its figures were at hand before the other checks ended.
+folder, so that its figures were at hand before the other checks ended; the six
+summary files and timing reports of both instances are identical (compared
+with cmp).
 
 =========================  ========  =============================================
 Script                     Result    Figures
@@ -206,8 +218,12 @@ check-flat-timing          FAIL      insertion 3.985 ns (5.1), spread 1.024 ns
                                      (0.7), pair skew 0.802 ns (0.7), across the
                                      boundary 0.496 ns; setup -0.892 ns, hold
                                      +0.082 ns (fast), across +0.510/+0.328 ns
-check-engine-model,       not       had not ended when this record was committed
-check-ir, check-tm2       ended
+check-engine-model         PASS      func, shift and mbist, every pin between
+                                     0.017 ns pessimistic and 0.018 ns
+                                     optimistic (bounds 0.15 and 0.05 ns)
+check-ir                   PASS      engine 0.07% (0.6%), top 0.33% VSS
+                                     (3.90 mV), 0.26% VDD (1.0%)
+check-tm2                  PASS      0 violations, closest 5.3 um
 =========================  ========  =============================================
 
 Flat timing (second instance) reads the engine pins at 1.724 to 1.731 ns
@@ -282,9 +298,7 @@ been laid out with the first local round's mend in one run before.
   the run was continued five times in its folder after fixes, the last
   two with 7_eco, and then 9_eco too, kept by make's -o option (section 1).
   A plain run at the final commit has not been made.
-- make views follows the top's sign-off in the step script and had not
-  run when this record was committed; the run's hand-off views are
-  therefore not written yet.
+- make views: @VIEWSNOTE@
 - The layout pictures runs/img/fdc_top_10_eco.png and
   runs/img/fdc_engine_10_eco.png were drawn from this run's final stages by
   flow/lib/image.py, with the make target's command called directly.

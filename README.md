@@ -43,8 +43,8 @@ engine, whose stages did not change after it.
   read data then take 1.43 ns of wire), clocks (u_mbist.bist_fail[0] at
   161.36 ps against 150 ps) and electrical (34 pins at 2.813 ns against
   2.507 ns on a scan-enable net that 8_eco held for its 25 diodes, which
-  the local rounds' slew edits then passed by). Its DRC had not ended when this was committed.
-- Flat timing: insertion 3.985 ns (met; the latest sink is u_sram_weight's clock pin behind the mend's buffer), arrival spread 1.024 ns and skew on timed pairs 0.802 ns against 0.7 ns (open), across the engines' boundary 0.496 ns; setup -0.892 ns flat (the top's own miss), hold met (+0.082 ns fast), both met across the boundary. Every other own check that had ended passes (scan shift, four-state, netlist BIST, power, SRAM enables).
+  the local rounds' slew edits then passed by). DRC (clean, 4,107 s), LVS, antenna, IR, gatesim (24 of 24), mutants and the other checks pass; record also fails, since its recorded setup slack and excepted endpoints are an earlier run's. Verdict: SIGNOFF FAIL fdc_top (27 passed; failed: slack, clocks, electrical, record).
+- Flat timing: insertion 3.985 ns (met; the latest sink is u_sram_weight's clock pin behind the mend's buffer), arrival spread 1.024 ns and skew on timed pairs 0.802 ns against 0.7 ns (open), across the engines' boundary 0.496 ns; setup -0.892 ns flat (the top's own miss), hold met (+0.082 ns fast), both met across the boundary. Every other own check passes: scan shift, four-state, netlist BIST, power, SRAM enables, the engine model, IR and TopMetal2 spacing.
 
 The first release run of 1.1 (runs/release_1_1.rst, release_1_1, commit
 1ecf315) also failed the top's sign-off (slack -0.769 ns, clocks 178.65 ps)
@@ -77,20 +77,20 @@ another run.
 | Engine placed setup WNS, slow, 5% OCV | -0.375 ns | +0.034 ns on estimates scaled to sign-off's extraction | release_1_1b, 3_place |
 | Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | -2.215 ns on scaled estimates (flow mode, TNS -19.191 ns), open at placement (review row C-13) | release_1_1b, 3_place |
 | Engine setup / hold after routing, all modes and corners | 0 ns | +0.236 ns / +0.082 ns | release_1_1b, SIGNOFF PASS |
-| Top setup / hold after routing, all modes and corners | 0 ns | -0.892 ns (27 endpoints from u_sram_weight's read data, func and mbist) / met (sign-off's hold items pass), open (review rows C-15, C-17) | release_1_1b, top sign-off |
+| Top setup / hold after routing, all modes and corners | 0 ns | -0.892 ns (27 endpoints from u_sram_weight's read data, func and mbist) / +0.083 ns, setup open (review rows C-15, C-17) | release_1_1b, top sign-off |
 | Clock pin slew, typical corner | 150 ps | engine 120 ps; top 161.36 ps at u_mbist.bist_fail[0], 1 of 3,611 pins over, open | release_1_1b |
 | Signal slew and load, every mode and corner | the cells' limits | engine within them; top 34 pins at 2.813 ns against 2.507 ns on one scan-enable net held for its diodes, open (C-17) | release_1_1b, sign-off's electrical check |
-| Port skew at the clk port registers | 0.5 ns | engine 0.189 ns; top within the limit (sign-off's clocks check passes its port skew items) | release_1_1b |
+| Port skew at the clk port registers | 0.5 ns | engine 0.189 ns; top 0.496 ns | release_1_1b |
 | Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 3.985 ns slow, met (latest u_sram_weight's A_CLK, behind the mend's buffer; engine pins at 1.724 to 1.731 ns, engine sinks within 3.602 ns) | release_1_1b, `make check-flat-timing` |
 | Skew across the hierarchy (flat) | 0.7 ns | 1.024 ns arrival spread and 0.802 ns on timed pairs (slow; fast 0.606 ns), open; across the engines' boundary 0.496 ns on timed pairs, setup +0.510 ns and hold +0.328 ns | same |
-| Engine timing model against flat timing, every engine pin | 0.05 ns optimistic, 0.15 ns pessimistic | not ended when this was committed (release_1_1: 0.017 ns optimistic to 0.017 ns pessimistic) | release_1_1b, `make check-engine-model` |
+| Engine timing model against flat timing, every engine pin | 0.05 ns optimistic, 0.15 ns pessimistic | 0.017 ns pessimistic (setup in) to 0.018 ns optimistic (setup out), func, shift and mbist | release_1_1b, `make check-engine-model` |
 | Static IR drop, engine share at full load | 0.6% | 0.071% (0.846 mV) | release_1_1b, engine sign-off |
-| Static IR drop, top share at full load | 1.0% | sign-off's IR check passes; the figures were not read when this was committed | release_1_1b, top sign-off's IR check and `make check-ir` |
+| Static IR drop, top share at full load | 1.0% | 0.33% VSS (3.90 mV), 0.26% VDD (3.17 mV) | release_1_1b, top sign-off's IR check and `make check-ir` |
 | Idle and single-branch standard-cell power | 15%, 80% of full load | 6.0% and 76.4% (168.1 mW of standard cells at full load, typical corner) | release_1_1b, `make check-power` |
 | Flip-flops behind a clock gate | 90% | 95.8% (flat share, `make check-clock-gates` within check-power) | same |
-| DRC | clean | engine 0 (612 s); top Its DRC had not ended when this was committed. | release_1_1b |
+| DRC | clean | engine 0 (612 s); top 0 (4,107 s) | release_1_1b |
 | LVS | clean | engine pass; top pass | release_1_1b |
-| TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | not ended when this was committed | release_1_1b, `make check-tm2` |
+| TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um | release_1_1b, `make check-tm2` |
 | No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks in single-branch | release_1_1b, `make check-sram-enable` |
 | Die area (outline at RTL freeze) | engine 1,110,418 um2, top 9,880,461 um2 | 1,480.32 x 750.12 um and 3,849.60 x 2,566.62 um, at the goal | release_1_1b |
 | Antennas | clean | engine 0 nets; top 0 nets (sign-off's antenna check; the engine abstract carries antenna areas for its pins) | release_1_1b |
