@@ -114,7 +114,7 @@ top local round 10_eco at 817bb65, GDS          23:48
 engine sign-off again at 817bb65                23:54
 own checks (the targets of make signoff-checks) 00:58
 top sign-off (signoff run, DRC 4,107 s)         01:03
-make views                                      @VIEWS@
+make views                                      01:13
 ==============================================  ==========
 
 3. Sign-off
@@ -298,7 +298,9 @@ been laid out with the first local round's mend in one run before.
   the run was continued five times in its folder after fixes, the last
   two with 7_eco, and then 9_eco too, kept by make's -o option (section 1).
   A plain run at the final commit has not been made.
-- make views: @VIEWSNOTE@
+- make views ran after the top's sign-off (exit 0, 01:07 to 01:13) and
+  wrote both levels' hand-off views into build/handoff; they come from a
+  top that fails sign-off.
 - The layout pictures runs/img/fdc_top_10_eco.png and
   runs/img/fdc_engine_10_eco.png were drawn from this run's final stages by
   flow/lib/image.py, with the make target's command called directly.
