@@ -298,7 +298,7 @@ been laid out with the first local round's mend in one run before.
   the run was continued five times in its folder after fixes, the last
   two with 7_eco, and then 9_eco too, kept by make's -o option (section 1).
   A plain run at the final commit has not been made.
-- make views ran after the top's sign-off (exit 0, 01:07 to 01:13) and
+- make views ran after the top's sign-off (exit 0, 01:03 to 01:13) and
   wrote both levels' hand-off views into build/handoff; they come from a
   top that fails sign-off.
 - The layout pictures runs/img/fdc_top_10_eco.png and
