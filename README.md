@@ -36,7 +36,7 @@ engine, whose stages did not change after it.
 - **fdc_engine: SIGNOFF PASS** (30 checks, lock included; setup +0.236 ns,
   hold +0.082 ns, clock pin slew 120 ps), the same at every commit of the
   run.
-- **fdc_top fails sign-off** on three checks: slack (setup -0.892 ns on 27
+- **fdc_top fails sign-off** on three checks and its record: slack (setup -0.892 ns on 27
   endpoints from u_sram_weight's read data to the MBIST capture registers,
   since the clock sink mend of 8_eco put u_sram_weight's and
   u_sram_delay1's clock pins behind a new buffer, 0.39 ns later, and the
@@ -58,7 +58,7 @@ an arrival spread of 0.986 ns, setup pair skew 0.714 ns and an insertion
 of 4.038 ns with the top's slack met but two clock pins at 200.17 ps, and
 top_mend_first passed every check of sign-off in three partial runs
 (setup +0.003 ns, spread 1.045 ns). `signoff/pending` carries the spread
-with those figures. What limits it: the latest sinks are top registers
+with release_1_1b's figures and those. What limits it: the latest sinks are top registers
 behind two gate clones in series, about 0.39 ns after the engines'
 latest sink, the earliest are top registers behind buf_1 X cells, and
 each full reroute of the second ECO round moves the spread by about 0.1
