@@ -421,9 +421,10 @@ The findings are listed below.
 |      | them about 4.4 ns optimistic     |          |                                  |                                        | release_1_1 at 3_place:      |
 |      | (release_1_0: -1.874 ns at       |          |                                  |                                        | -1.518 ns (TNS -13.489 ns)   |
 |      | 3_place on u_eng_err/rst_n, and  |          |                                  |                                        | in the flow mode, still      |
-|      | accept_state met at placement    |          |                                  |                                        | open.                        |
-|      | but -1.460 ns at the tree        |          |                                  |                                        |                              |
-|      | stage).                          |          |                                  |                                        |                              |
+|      | accept_state met at placement    |          |                                  |                                        | open. Release run            |
+|      | but -1.460 ns at the tree        |          |                                  |                                        | release_1_1b at 3_place:     |
+|      | stage).                          |          |                                  |                                        | -2.215 ns (TNS -19.191 ns),  |
+|      |                                  |          |                                  |                                        | with the new engine's views. |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
 | C-14 | The top's local ECO rounds on    | major    | A round that global routing      | The top's 9_eco of top_tree_3 from its | passing on the development   |
 |      | the new tree stopped in global   |          | stops in names the failed net's  | 8_eco, run again after each change     | run top_local_6: no stop,    |
