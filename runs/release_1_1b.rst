@@ -234,9 +234,12 @@ is 0.606 ns. A top-only timing session on 10_eco with sign-off's
 extraction (a scratch probe, not a project check; it reads about 0.2 ns
 later than flat timing) lists the latest top sinks as the SRAM pins and
 u_mbist.out_write behind clk_sink_buf_4 (4.184 ns), the MBIST stage
-registers (4.147 ns) and u_weight_sweep.weight_word[44] (4.037 ns), and
-the earliest as MBIST status registers (3.109 ns): without the sinks that
-the mend moved, the spread would still be about 0.93 ns in that session.
+registers (4.147 ns; u_mbist.even_stage1 was among the sinks that the 8_eco
+mend listed) and u_weight_sweep.weight_word[44] (4.037 ns), and the
+earliest as MBIST status registers (3.109 ns): without the sinks that the
+mend moved, the spread would still be about 0.93 ns in that session. The
+clock paths of weight_word and of the early registers were not read in
+this run.
 
 5. Clock budget, before and after
 ---------------------------------
