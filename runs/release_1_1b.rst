@@ -72,21 +72,22 @@ Stopped     Where, and the fault                 Fix                            
 The top's 7_eco was made again at a64c83b and at e91564d, since the file
 that its stamp lists had changed, and both times came out byte-identical
 to the first (its DEF and netlist compared by checksum): the changes are
-read only in the second round's extraction branch. At the last
+read only in the second round's extraction branch. At the fourth
 continuation (2a1a79c) 7_eco was kept as made, by make's -o option on
 build/fdc_top/7_eco.odb in every step, instead of a fourth identical run
 of 30 minutes: the one changed file, flow/fdc_top/diode_hold.tcl, is
 sourced only in that branch and in the local rounds. At the fifth
-continuation (817bb65) 9_eco was kept the same way: the change catches RSZ-0074 in the setup
-repair, and 9_eco's log has none, so it would have run as it did. The own checks were
-run by make with the target list of make signoff-checks, since make does
+continuation (817bb65) 9_eco was kept the same way: the change catches
+RSZ-0074 in the setup repair, and 9_eco's log has none, so it would have
+run as it did. The own checks were run by make with the target list of make signoff-checks, since make does
 not pass -o to the sub-make that signoff-checks starts. This is stated
 here because it departs from a plain make signoff.
 
 2. Times
 --------
 
-The run's steps and their end times (UTC, 2026-12-27) are listed below,
+The run's steps and their end times (UTC, 2026-12-27 and, after
+midnight, 2026-12-28) are listed below,
 from the step script's log and the stages' file times.
 
 ==============================================  ==========
@@ -122,7 +123,7 @@ make views                                      01:13
 
 fdc_engine gives SIGNOFF PASS (30 checks passed; frozen, rebuilt, levels
 and faults not applicable), at 77aca37 and again at 27c2a30, a64c83b,
-e91564d and 2a1a79c with the same figures, from sign-off's report.
+e91564d, 2a1a79c and 817bb65 with the same figures, from sign-off's report.
 
 =====================================  ===============
 Figure                                 fdc_engine
