@@ -310,8 +310,8 @@ been laid out with the first local round's mend in one run before.
   flow/lib/image.py, with the make target's command called directly.
 - CI (.ci/run, empty HOME) passed on a fresh clone of 77aca37 (32 passed,
   962 s) and on 82ac8c5, after the first four fixes (32 passed, 1,449 s,
-  beside the run); the later commits change the top's local rounds and
-  the records, which CI does not run.
+  beside the run), and on cc98034, after every fix (32 passed, 1,196 s);
+  the later commits change records only.
 - Not checked again: the fixes of section 1 ran only in this run; the
   engine's ECO rounds still swap pins and free no held net, and have not
   met these faults.

@@ -111,8 +111,8 @@ C-17 of doc/design_review.rst. Open items, each with its cause, are
 listed in `signoff/pending`; release_1_1's figures are in its record.
 
 CI (`.ci/run`, empty HOME, fresh clone) passed on 77aca37 (32 passed, 962
-s) and on 82ac8c5 (32 passed, 1,449 s); the later commits change the top's
-local rounds and the records, which CI does not run.
+s), on 82ac8c5 (32 passed, 1,449 s) and on cc98034, after every fix of the
+run (32 passed, 1,196 s); the later commits change records only.
 
 ## RTL freeze
 
