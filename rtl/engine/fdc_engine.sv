@@ -130,7 +130,7 @@ module fdc_engine #(
             out_addr_q      <= out_addr;
             start_q         <= ctl_start && !ctl_busy;
             start_ignored_q <= ctl_start && ctl_busy;
-            release_q       <= ctl_release;
+            release_q       <= ctl_release && out_ready;
         end
     end
 
