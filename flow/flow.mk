@@ -107,7 +107,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/stamps/$(1)_floorplan.md5
 STAMP_$(1)_global := flow/lib/global_place.tcl flow/lib/scan.tcl
 
 build/$(1)/3_1_global.odb: build/$(1)/2_floorplan.odb build/stamps/$(1)_global.md5
-	$$(call flow_openroad,$(1),global_place,3_1_global)
+	$$(call flow_global,$(1))
 
 STAMP_$(1)_place := flow/lib/place.tcl flow/lib/rebuffer.tcl
 
@@ -253,6 +253,26 @@ define flow_openroad
 	    flow/lib/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
 	    || (tail -n 40 build/$(1)/logs/$(3).log; exit 1)
 	@grep -h "^flow:" build/$(1)/logs/$(3).log || true
+endef
+
+# Timing-driven global placement can stop with RSZ-2008 inside the placer's
+# own buffering, a fault of the resizer on some netlists. The stage then runs
+# again without the timing weights, and its log keeps the first attempt.
+# $(1) level
+define flow_global
+	@mkdir -p build/$(1)/logs
+	@rm -f build/$(1)/logs/3_1_global_timing_driven.log
+	FDC_BLOCK=$(1) FDC_BUILD=build/$(1) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	    flow/lib/global_place.tcl > build/$(1)/logs/3_1_global.log 2>&1 \
+	|| { grep -q "RSZ-2008" build/$(1)/logs/3_1_global.log \
+	     && mv build/$(1)/logs/3_1_global.log build/$(1)/logs/3_1_global_timing_driven.log \
+	     && echo "flow: timing-driven global placement stopped with RSZ-2008, placing without timing weights" \
+	     && FDC_GPL_TIMING=0 FDC_BLOCK=$(1) FDC_BUILD=build/$(1) \
+	        $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	            flow/lib/global_place.tcl > build/$(1)/logs/3_1_global.log 2>&1; } \
+	|| (tail -n 40 build/$(1)/logs/3_1_global.log; exit 1)
+	@grep -h "^flow:" build/$(1)/logs/3_1_global.log || true
 endef
 
 # $(1) level, $(2) database, $(3) stage (global before detailed placement)

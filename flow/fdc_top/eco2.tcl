@@ -190,7 +190,7 @@ if {$eco_source eq "extraction"} {
     # Clock pins that the round's extraction reads slow are mended last: the
     # second round of top_clk_2 left 4 at 163 ps against 150 at the typical
     # corner.
-    mend_clock_sinks 0.2
+    mend_clock_sinks 0.2 1
     read_eco_parasitics
 
     set held [hold_diode_nets $freed_nets]

@@ -22,7 +22,7 @@ source $block_dir/diode_hold.tcl
 if {$eco_stage eq "9_eco"} {
     source $flow_lib/clock_pull.tcl
     set freed_nets [free_diode_nets $kit_antenna_cell]
-    mend_clock_sinks 0.2
+    mend_clock_sinks 0.2 1
     puts "eco_local: [hold_diode_nets $freed_nets] of [llength $freed_nets] diode nets held again after the mend"
 }
 
@@ -62,11 +62,11 @@ proc repair_timing {args} {
 # the flow mode, which leaves them free. The repair on the extraction
 # reported such nets repaired and changed nothing, so the edits buffer
 # them by name. Nets kept out of the repairs for their antenna diodes
-# alone take these edits, which leave their fanout as it is.
+# alone take these edits, which leave their fanout as it is, and that means
+# every such net, not only this round's: in the release run release_1_1b
+# the scan-enable net net29321, held since 8_eco, kept 34 pins at 2.813 ns.
 read_constraints $block_sdc
-foreach net $diode_kept_nets {
-    $net setDoNotTouch 0
-}
+set flow_mode_nets [free_diode_nets $kit_antenna_cell]
 
 # Pin centre in microns
 proc pin_location {pin} {
@@ -198,8 +198,6 @@ dict for {driver_name entry} $slew_drivers {
 
 # The nets that their diodes alone put over the fanout limit, the new ones
 # behind these buffers included, are kept out of the repairs again.
-foreach net $diode_kept_nets {
-    $net setDoNotTouch 1
-}
+hold_diode_nets $flow_mode_nets
 keep_diode_nets $kit_antenna_cell 8
 read_constraints $block_dir/func.sdc

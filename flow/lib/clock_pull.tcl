@@ -488,8 +488,9 @@ proc sink_clusters {items span} {
 # A clock sink whose slow-corner slew is over limit ns has its driver sized
 # up, or, behind a clock gate, which comes in one size only, a buffer after
 # the gate; a buf_16 that drives it already gets a sibling buf_16 for each
-# cluster of its far sinks at their centre.
-proc mend_clock_sinks {limit} {
+# cluster of its far sinks at their centre. With keep_macros set, SRAM clock
+# pins stay on their driver.
+proc mend_clock_sinks {limit {keep_macros 0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set slow_sinks {}
     foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "is_memory"] -filter "is_clock"]] {
@@ -533,6 +534,14 @@ proc mend_clock_sinks {limit} {
             set items {}
             foreach sink $pins {
                 set inst [sta::sta_to_db_inst [get_cells -of_objects $sink]]
+                # In the top's 8_eco of the release run release_1_1b a
+                # cluster buffer put two SRAMs' clock pins 0.39 ns behind
+                # the MBIST registers that capture their read data, and
+                # those paths then failed setup by 0.892 ns.
+                if {$keep_macros && [[$inst getMaster] isBlock]} {
+                    puts "clock: [$inst getName] stays on [get_full_name $net]"
+                    continue
+                }
                 set iterm [$inst findITerm [get_property $sink lib_pin_name]]
                 set box [$iterm getBBox]
                 lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] \

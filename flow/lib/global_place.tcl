@@ -18,8 +18,15 @@ set density_cap {}
 if {[info exists place_max_density]} {
     set density_cap [list -routability_max_density $place_max_density]
 }
+# The flow sets FDC_GPL_TIMING to 0 only to rerun a stage that stopped
+# with RSZ-2008 (flow.mk, flow_global).
+set timing_driven {-timing_driven}
+if {[info exists ::env(FDC_GPL_TIMING)] && $::env(FDC_GPL_TIMING) == 0} {
+    set timing_driven {}
+    puts "flow: global placement without timing weights"
+}
 global_placement -density $place_density -pad_left 1 -pad_right 1 \
-    -timing_driven -routability_driven {*}$density_cap
+    {*}$timing_driven -routability_driven {*}$density_cap
 
 # -----------------------------------------------------------------------------
 # Scan chains
