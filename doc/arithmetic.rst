@@ -88,9 +88,15 @@ Each word entering pass p is rescaled by r_p bits::
 
 P is the largest \|I\| or \|Q\| over the 256 words of the pass input. For
 pass 0 of an overlap-save window it is the peak of both halves as written,
-and for a full-block window the peak of all 256 writes. For passes 1 to 3 it
-is measured on the previous pass's outputs as they are written. The block
-exponent is out_exp = r_0 + r_1 + r_2 + r_3 (0 to 12).
+and for a full-block window the peak of all 256 writes. Each half's peak
+covers the words written since that half last became the new half at
+ctl_start, and is zero after rst_n. For passes 1 to 3 it is measured on the
+previous pass's outputs as they are written. The block exponent is
+out_exp = r_0 + r_1 + r_2 + r_3 (0 to 12).
+
+An engine with one butterfly unit (BUTTERFLIES = 1) runs each pass as two
+single-stage passes and rescales only at the input of the first, so its
+out_exp and every output word equal those of BUTTERFLIES = 2.
 
 A zero-padded window takes r_0 = 0 without a peak measurement. The error
 transform must start while the error words are still being written, to

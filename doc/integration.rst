@@ -76,7 +76,9 @@ rises. The sequence at power-up is given below.
    clocks running. tst_trst_n needs at least 160 ns with tck running.
 3. Release rst_n and hresetn in either order.
 4. The AHB-Lite slave holds ahb_hreadyout low until it has left reset, two
-   hclk cycles after hresetn rises, so the first transfer waits until then.
+   hclk cycles after hresetn rises. No transfer may address the slave while
+   hresetn is low or in those two cycles, unless the fabric's HREADY follows
+   ahb_hreadyout, so that the first transfer waits until then.
 5. In mission mode hold tst_trst_n low, or release it with tck running and
    tst_tms high.
 
@@ -307,7 +309,9 @@ block from reset to traffic.
 3. Write CTRL with LOAD set, and poll STATUS.STATE until it reads 1 (LOAD).
 4. Write WEIGHT_LO[k] and WEIGHT_HI[k] for every bin k. A branch with a flat
    unit channel takes a weight of 4096 (gain 1.0) and a step exponent of 7 at
-   the nominal input level, as given in the Datapath arithmetic section.
+   the nominal input level, as given in the Datapath arithmetic section. The
+   loaded weights must give mostly correct decisions at the modulation in
+   use, because the update is driven by the decisions.
 5. Write CTRL with LOAD clear, ENABLE and ADAPT set, and MU, FADE_SHIFT and
    SINGLE as wanted. STATUS.LOADED reads 1 and STATE reads 2 (IDLE).
 6. Start the sample stream. The first block of each burst fills the windows,

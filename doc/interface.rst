@@ -200,8 +200,10 @@ Each output block carries 128 soft symbols, y[128] to y[255] of the inverse
 transform, sliced with the block's tag. They leave on 128 consecutive clk
 cycles with sym_valid high, sym_start high with the first, and sym_tag equal
 to the block's tag throughout. The first symbol of block n leaves 1,704
-cycles after T of that block in steady state. The decoder cannot stall the
-stream.
+cycles after T of that block in steady state. At every other legal rate it
+leaves 1,703 or 1,704 cycles after T, 1,703 when no sweep of a following
+block writes Y during the inverse transform's pass 1, as for the last block
+of a burst. The decoder cannot stall the stream.
 
 The soft symbol is the equalized sample in level units with 8 fraction bits,
 saturated to 16 bits. An odd constellation level L is L x 256, so the
@@ -232,8 +234,12 @@ time. The response of each access is given below.
 | WEIGHT_LO[k] or WEIGHT_HI[k] in DUAL, FADE   | wait states until the running sweep has ended, then as   |
 | or SINGLE                                    | in LOAD, so at most one sweep longer, OKAY               |
 +----------------------------------------------+----------------------------------------------------------+
-| WEIGHT_LO[k] or WEIGHT_HI[k] in OFF, IDLE or | two-cycle ERROR, the SRAM stays disabled                 |
-| MBIST                                        |                                                          |
+| WEIGHT_LO[k] or WEIGHT_HI[k] in OFF, IDLE or | two-cycle ERROR, the SRAM stays disabled. The refusal is |
+| MBIST                                        | decided at the address phase from the state as seen in   |
+|                                              | hclk, so the ERROR takes the first two cycles of the     |
+|                                              | data phase. An access that crosses to the clk domain as  |
+|                                              | the state changes is answered as for a weight access     |
+|                                              | when the state leaves LOAD (section 8).                  |
 +----------------------------------------------+----------------------------------------------------------+
 | weight or counter access while the clk       | two-cycle ERROR                                          |
 | domain is in reset                           |                                                          |
@@ -253,16 +259,21 @@ done in the clk domain, so a following access always sees it. ahb_hrdata is
 valid in the last cycle of a read's data phase. One crossing channel serves
 weight and counter accesses. It is a four-phase request whose acknowledge
 crosses back as a two-bit Gray code, so a crossing access that follows
-another at once waits a few cycles longer. While hresetn is asserted and in
-the two hclk cycles of its release, ahb_hreadyout is low, so a transfer
-started then waits and is served afterwards. When the clk domain sees
-hresetn while a weight request is still held off by a sweep, it withdraws
-the request, and no access is made.
+another at once waits longer, 9 to 13 wait states for a counter and 12 to
+16 for a weight access in LOAD. While hresetn is asserted and in the two
+hclk cycles of its release, ahb_hreadyout is low. No transfer may address
+the slave while hresetn is low or in the two hclk cycles after it rises,
+unless the fabric's HREADY follows ahb_hreadyout in those cycles, so that
+the transfer waits and is served afterwards. Otherwise the slave, still in
+reset, takes no address phase, and the data phase ends OKAY with nothing
+done. When the clk domain sees hresetn while a weight request is still held
+off by a sweep, it withdraws the request, and no access is made.
 
 The sticky events of STATUS cross from clk to hclk through a four-phase
 handshake of their own. Events of one kind that meet within one handshake
-set the bit once, and an event reaches STATUS a few hclk cycles after it
-occurred.
+set the bit once. An event reaches STATUS within 4 hclk cycles of the clk
+cycle in which it occurred, or within 16 when it meets a handshake of its
+kind still in progress.
 
 4.2 Register map
 ----------------
@@ -336,7 +347,11 @@ that was not held.
 +-------+-----------+--------+------------------------------------------------------------------+
 | 7:4   | -         | -      | reserved                                                         |
 +-------+-----------+--------+------------------------------------------------------------------+
-| 8     | FRAME_ERR | W1C    | a block was dropped or a sample fell outside a block             |
+| 8     | FRAME_ERR | W1C    | a block was dropped by the framing rules of section 2.1 (a short |
+|       |           |        | block, or one unfinished at the end gap), or a sample fell       |
+|       |           |        | outside a block. A block dropped for lack of room sets OVERRUN   |
+|       |           |        | only, and one dropped because ENABLE is cleared or LOAD set sets |
+|       |           |        | no flag.                                                         |
 +-------+-----------+--------+------------------------------------------------------------------+
 | 9     | OVERRUN   | W1C    | an engine pulsed ctl_overrun, a sample came fewer than 5 cycles  |
 |       |           |        | after the previous one, or a complete block was dropped for lack |
@@ -402,6 +417,10 @@ Every other code selects BYPASS.
 | BIST_STATUS | 0101 | 40     | captured in Capture-DR, [19:0] done, [39:20] fail, shifted out |
 |             |      |        | from bit 0                                                     |
 +-------------+------+--------+----------------------------------------------------------------+
+
+A start request that rises while rst_n is low is dropped, and one that rises
+in the first four clk cycles after rst_n rises may be dropped or taken.
+Leaving and entering Run-Test/Idle again raises a new one.
 
 The done and fail bits of BIST_STATUS follow the SRAM order below, with the
 fail bit of each SRAM 20 positions above its done bit.
@@ -556,11 +575,12 @@ the request.
 | ctl_done           | If OUT was free, T1 and OUT have swapped, and out_ready and out_exp are  |
 |                    | valid in the same cycle. Otherwise the spectrum waits in T1.             |
 +--------------------+--------------------------------------------------------------------------+
-| ctl_release        | out_ready is low in t+2. A spectrum waiting in T1 is swapped into OUT at |
-|                    | the end of t+2, and out_ready is high again from t+3 with its out_exp.   |
+| ctl_release        | out_ready is still high in t+1 and low in t+2. A spectrum waiting in T1  |
+|                    | is swapped into OUT at the end of t+2, and out_ready is high again from  |
+|                    | t+3 with its out_exp.                                                    |
 +--------------------+--------------------------------------------------------------------------+
-| bist_start         | every bist_done and bist_fail bit clears within two cycles, and each     |
-|                    | done bit rises when its bank has finished. The contents of every bank    |
+| bist_start         | every bist_done and bist_fail bit clears within two cycles, and every    |
+|                    | done bit rises 5,127 cycles after bist_start. The contents of every bank |
 |                    | are lost.                                                                |
 +--------------------+--------------------------------------------------------------------------+
 
@@ -584,8 +604,9 @@ of the read-before-write rules in the specification (section 4.4).
 |              | ctl_start may be given one cycle after word 64 (window index 192) is written,   |
 |              | and the remaining words follow at one per cycle on port A while pass 1 reads    |
 |              | through port B. An interlock holds a pass 1 read whose word has not been        |
-|              | written. Pass 1 runs with a shift of 0. Writes of the next block may begin once |
-|              | pass 1 has issued its reads.                                                    |
+|              | written. Pass 1 runs with a shift of 0. Writes of the next block may begin in   |
+|              | cycle t+128, with t the cycle of ctl_start, and each cycle in which the         |
+|              | interlock holds a read moves that cycle one later.                              |
 +--------------+---------------------------------------------------------------------------------+
 
 RTL assertions check the overwrite rule, the zero-padded input range and
@@ -605,11 +626,13 @@ testbench must accept either.
 +--------------------------------+------------------------------------------------------------------------+
 | Case                           | Outcome                                                                |
 +================================+========================================================================+
-| host weight access against a   | The sweep has the weight bank. A host access that reaches the clk      |
-| sweep                          | domain while a sweep runs waits until the sweep has ended. One that    |
-|                                | arrives in the cycle of sw_start is served at once, because it uses    |
+| host weight access against a   | The sweep has the weight bank. With S the clk cycle of sw_start (T+601 |
+| sweep                          | of the block in steady state), an access whose address phase falls in  |
+|                                | cycle S-6 or earlier is served before that sweep, and one in S-5 or    |
+|                                | S-4 may be served before or after it. A later access waits until the   |
+|                                | sweep has ended. A sweep is never delayed, because a host access uses  |
 |                                | the port for one cycle and the sweep's first weight read comes seven   |
-|                                | cycles later. A sweep is never delayed.                                |
+|                                | cycles after sw_start.                                                 |
 +--------------------------------+------------------------------------------------------------------------+
 | host write and then read of    | Served in order, and the read returns the written value. In a running  |
 | the same bin                   | state a sweep can update the bin between the two accesses.             |
@@ -676,7 +699,8 @@ testbench must accept either.
 | tst_trst_n during a scan of    | The TAP returns to Test-Logic-Reset, and a running BIST continues.     |
 | BIST_STATUS                    |                                                                        |
 +--------------------------------+------------------------------------------------------------------------+
-| access in the first cycles     | An AHB-Lite transfer waits with ahb_hreadyout low and is then served.  |
-| after a reset ends             | A sample is ignored. The TAP stays in Test-Logic-Reset until the       |
-|                                | second tck edge after the release.                                     |
+| access in the first cycles     | An AHB-Lite transfer waits with ahb_hreadyout low and is then served,  |
+| after a reset ends             | where the fabric's HREADY follows ahb_hreadyout (section 4.1). A       |
+|                                | sample is ignored. The TAP stays in Test-Logic-Reset until the second  |
+|                                | tck edge after the release.                                            |
 +--------------------------------+------------------------------------------------------------------------+

@@ -502,9 +502,9 @@ previous one. A delay of 601 would move every sweep and the loop one cycle
 later and leave that interval at 639, so the constant stays at 600.
 
 The busiest engines are u_eng_xa and u_eng_xb, occupied 594 of every 640
-cycles. With one butterfly unit per engine (BUTTERFLIES = 1, not built), a
-transform takes eight single-stage passes, the block period becomes 1,280
-cycles and the loop 4,800.
+cycles. With one butterfly unit per engine (BUTTERFLIES = 1, supported by
+the engine's RTL but not laid out), a transform takes eight single-stage
+passes, the block period becomes 1,280 cycles and the loop 4,800.
 
 4.3 Throughput and measured figures
 -----------------------------------
@@ -558,10 +558,12 @@ registers LOOP_MAX and BLOCK_MAX. Their definitions are given below.
 +-----------+-------------------------------------------------------------+-------+
 
 Both counters count only while a burst runs, saturate at 65,535 and hold
-their largest value until a write clears them. The first output block of a
-burst starts no BLOCK_MAX interval. An event in the cycle of a clear counts
-into the cleared value. The testbench's workload run prints both after its
-last block as FIGURE block_cycles and FIGURE loop_cycles.
+their largest value until a write clears them. For the counters a burst
+runs until its pipeline has drained, so the loops of its last blocks count.
+The first output block of a burst starts no BLOCK_MAX interval. An event in
+the cycle of a clear counts into the cleared value. The testbench's workload
+run prints both after its last block as FIGURE block_cycles and FIGURE
+loop_cycles.
 
 The figures measured by the top testbench at commit 92af741 are given
 below. In the system simulation the interval before the last block of a
@@ -861,8 +863,9 @@ port accepts a transfer while the logic behind it is in reset or in the two
 cycles of release. A sample in those cycles is ignored,
 and the TAP stays in Test-Logic-Reset. The AHB-Lite slave holds
 ahb_hreadyout low while its internal reset is asserted, which lasts until
-two hclk cycles after hresetn rises, so a transfer that starts as the pin
-rises waits and is then served. A request that crossed into the clk
+two hclk cycles after hresetn rises. Where the fabric's HREADY follows
+ahb_hreadyout, a transfer that starts as the pin rises waits and is then
+served. A request that crossed into the clk
 domain before rst_n is answered with ERROR after the release and is never
 served. A reset of one domain alone never starts a BIST, a weight access or
 a counter clear in another domain. The SRAM contents are kept through every
