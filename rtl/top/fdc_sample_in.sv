@@ -149,7 +149,11 @@ module fdc_sample_in (
     assign blk_end    = last_now;
     assign blk_tag    = port_tag;
     assign smp_taken  = write_now;
-    assign stream_end = gap_now;
+
+    // The stream ends at the end gap, or when acceptance is withdrawn
+    // (CTRL.ENABLE cleared or CTRL.LOAD set), so that the next block opens
+    // a new burst.
+    assign stream_end = gap_now | !accept;
 
     // Dropped blocks: short, unfinished at the end of the stream, or
     // acceptance withdrawn

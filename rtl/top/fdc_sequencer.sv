@@ -149,6 +149,7 @@ module fdc_sequencer (
         logic [3:0]  mu;
         logic [3:0]  fade_shift;
         logic [15:0] stamp;
+        logic [1:0]  wraps;
     } block_t;
 
     typedef struct packed {
@@ -156,7 +157,28 @@ module fdc_sequencer (
         logic        first;
         logic [4:0]  exp_y;
         logic [15:0] stamp;
+        logic [1:0]  wraps;
     } output_t;
+
+    // A stamp is the time base in the cycle T of its block, and wraps counts
+    // the wraps of the time base since then, up to 2.
+
+    function automatic logic [1:0] wraps_after(input logic [1:0] wraps, input logic wrap);
+        return (wrap && (wraps != 2'd2)) ? wraps + 2'd1 : wraps;
+    endfunction
+
+    // Cycles from a stamp to time_now, saturating at 65,535. After one wrap
+    // the stamp is 65,536 cycles old or more once the time base has come
+    // back to it, and after two wraps always.
+    function automatic logic [15:0] cycles_since(input logic [15:0] time_now, input logic [15:0] stamp,
+                                                  input logic [1:0] wraps);
+        logic [16:0] difference;
+        difference = {1'b0, time_now} - {1'b0, stamp};
+        if (wraps[1] || (wraps[0] && !difference[16])) begin
+            return 16'hffff;
+        end
+        return difference[15:0];
+    endfunction
 
     // ------------------------------------------------------------------------
     // Signals
@@ -174,6 +196,7 @@ module fdc_sequencer (
     logic             quiet;
     logic [9:0]       quiet_count;
     logic [15:0]      now;
+    logic             now_wrap;
 
     // Branch mode
     logic [1:0]       mode_now;
@@ -412,6 +435,9 @@ module fdc_sequencer (
         end
     end
 
+    // The time base wraps at the next edge
+    assign now_wrap = running & (now == 16'hffff);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             quiet_count <= '0;
@@ -498,9 +524,10 @@ module fdc_sequencer (
         end
     end
 
-    // A burst ends when the stream has paused for the end gap. A dropped
-    // block leaves the burst open, and the next block uses the last complete
-    // one as its old half.
+    // A burst ends when the stream ends: at the end gap, or when acceptance
+    // is withdrawn. A block dropped while acceptance stays (a short block, or
+    // one that ends with no room) leaves the burst open, and the next block
+    // uses the last complete one as its old half.
     assign burst_end = stream_end & burst_open;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -533,7 +560,9 @@ module fdc_sequencer (
     always_comb begin
         end_block         = sample_block;
         end_block.e_index = e_alloc;
+        // A stamp from before the last wrap has seen that wrap
         end_block.stamp   = now - END_DELAY;
+        end_block.wraps   = wraps_after({1'b0, now < END_DELAY}, now_wrap);
     end
 
     always_comb begin
@@ -553,11 +582,16 @@ module fdc_sequencer (
             for (int i = 0; i < DEPTH; i++) begin
                 queue[i] <= '0;
             end
-        end else if (accept_end) begin
-            queue_write             <= queue_write + 3'd1;
-            queue[queue_write[1:0]] <= end_block;
-            if (!sample_block.fill) begin
-                e_alloc <= e_alloc + 4'd1;
+        end else begin
+            for (int i = 0; i < DEPTH; i++) begin
+                queue[i].wraps <= wraps_after(queue[i].wraps, now_wrap);
+            end
+            if (accept_end) begin
+                queue_write             <= queue_write + 3'd1;
+                queue[queue_write[1:0]] <= end_block;
+                if (!sample_block.fill) begin
+                    e_alloc <= e_alloc + 4'd1;
+                end
             end
         end
     end
@@ -574,7 +608,7 @@ module fdc_sequencer (
     assign sweep_ready = !queue_empty & !sweep_running & !sw_start
                        & available[XA] & (!sweep_block.write_b | available[XB]);
 
-    assign sweep_due    = (now - sweep_block.stamp) >= SWEEP_DELAY;
+    assign sweep_due    = cycles_since(now, sweep_block.stamp, sweep_block.wraps) >= SWEEP_DELAY;
     assign fill_go      = sweep_ready & sweep_block.fill;
     assign sweep_wait_e = sweep_ready & sweep_due & !sweep_block.fill & sweep_block.reads_e & !e_ready;
 
@@ -732,12 +766,16 @@ module fdc_sequencer (
                 outputs[i] <= '0;
             end
         end else begin
+            for (int i = 0; i < OUT_DEPTH; i++) begin
+                outputs[i].wraps <= wraps_after(outputs[i].wraps, now_wrap);
+            end
             if (sw_done && sweep_running) begin
                 out_write                   <= out_write + 3'd1;
                 outputs[out_write[1:0]].tag   <= sweep_block.tag;
                 outputs[out_write[1:0]].first <= sweep_block.first;
                 outputs[out_write[1:0]].exp_y <= sw_exp_y;
                 outputs[out_write[1:0]].stamp <= sweep_block.stamp;
+                outputs[out_write[1:0]].wraps <= wraps_after(sweep_block.wraps, now_wrap);
             end
             if (ifft_go) begin
                 out_ifft <= out_ifft + 3'd1;
@@ -912,7 +950,7 @@ module fdc_sequencer (
     // Counters
     // ------------------------------------------------------------------------
 
-    assign loop_cycles      = now - done_entry.stamp;
+    assign loop_cycles      = cycles_since(now, done_entry.stamp, done_entry.wraps);
     assign loop_base        = clr_loop_max ? 16'd0 : sts_loop_max;
     assign block_max_base   = clr_block_max ? 16'd0 : sts_block_max;
     assign block_count_base = clr_block_count ? 32'd0 : sts_block_count;

@@ -45,6 +45,7 @@ module fdc_tap (
     logic [3:0]  state;
     logic [3:0]  state_next;
     logic [3:0]  instruction;
+    logic [3:0]  instruction_next;
     logic [3:0]  ir_shift;
     logic [39:0] dr_shift;
     logic        bypass;
@@ -88,17 +89,24 @@ module fdc_tap (
     // Instruction register
     // ========================================================================
 
+    always_comb begin
+        case (state)
+            TEST_LOGIC_RESET: instruction_next = IR_IDCODE;
+            UPDATE_IR:        instruction_next = ir_shift;
+            default:          instruction_next = instruction;
+        endcase
+    end
+
     always_ff @(posedge tck or negedge tst_trst_n) begin
         if (!tst_trst_n) begin
             ir_shift    <= IR_IDCODE;
             instruction <= IR_IDCODE;
         end else begin
+            instruction <= instruction_next;
             case (state)
-                TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-                CAPTURE_IR:       ir_shift    <= 4'b0001;
-                SHIFT_IR:         ir_shift    <= {tst_tdi, ir_shift[3:1]};
-                UPDATE_IR:        instruction <= ir_shift;
-                default:          ;
+                CAPTURE_IR: ir_shift <= 4'b0001;
+                SHIFT_IR:   ir_shift <= {tst_tdi, ir_shift[3:1]};
+                default:    ;
             endcase
         end
     end
@@ -159,14 +167,18 @@ module fdc_tap (
     // BIST start
     // ========================================================================
 
-    // The request is high while the controller stays in Run-Test/Idle with
-    // BIST_START loaded. A reset can only lower it, so a reset never reads as
-    // a start on the clk side, which acts on the rising edge.
+    // The request rises at the tck edge that enters Run-Test/Idle with
+    // BIST_START as the instruction (loaded by Update-IR at that same edge or
+    // earlier) and stays high while the controller stays there. fdc_mbist
+    // synchronizes the level into clk and starts on its rising edge, so the
+    // start needs no tck edge after the entry edge, and each entry gives one
+    // rising edge. A reset can only lower the request, so a reset never reads
+    // as a start on the clk side.
     always_ff @(posedge tck or negedge tst_trst_n) begin
         if (!tst_trst_n) begin
             start_request <= 1'b0;
         end else begin
-            start_request <= (state == RUN_TEST_IDLE) && (instruction == IR_BIST_START);
+            start_request <= (state_next == RUN_TEST_IDLE) && (instruction_next == IR_BIST_START);
         end
     end
 
