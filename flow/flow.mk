@@ -137,7 +137,7 @@ build/$(1)/6_final.odb: build/$(1)/5_route.odb build/stamps/$(1)_final.md5
 	$$(call flow_openroad,$(1),final,6_final)
 
 STAMP_$(1)_eco := flow/lib/$($(1)_ECO1).tcl $(wildcard flow/$(1)/$($(1)_ECO1).tcl) \
-        flow/lib/clock_pull.tcl flow/lib/eco_finish.tcl flow/lib/diodes.tcl $(wildcard flow/$(1)/diode_hold.tcl)
+        flow/lib/clock_pull.tcl flow/lib/eco_finish.tcl flow/lib/diodes.tcl flow/lib/diode_hold.tcl
 
 # The ECO works on sign-off's extraction of the final stage.
 build/signoff/$(1).pre_eco/parasitics/slow_1p08V_125C.spef: build/$(1)/6_final.odb
@@ -152,7 +152,7 @@ build/$(1)/7_eco.odb: build/$(1)/6_final.odb build/signoff/$(1).pre_eco/parasiti
 	$$(call flow_openroad,$(1),$($(1)_ECO1),7_eco,$(ROUTE_THREADS))
 
 STAMP_$(1)_eco2 := flow/lib/$($(1)_ECO2).tcl flow/lib/eco_finish.tcl flow/lib/clock_pull.tcl flow/lib/diodes.tcl \
-        $(wildcard flow/$(1)/$($(1)_ECO2).tcl flow/$(1)/diode_hold.tcl)
+        flow/lib/diode_hold.tcl $(wildcard flow/$(1)/$($(1)_ECO2).tcl)
 
 # Stage 8 works on sign-off's extraction of stage 7.
 build/signoff/$(1).eco/parasitics/slow_1p08V_125C.spef: build/$(1)/7_eco.odb
@@ -168,7 +168,7 @@ build/$(1)/8_eco.odb: build/$(1)/7_eco.odb build/signoff/$(1).eco/parasitics/slo
 
 # Stages 9 and 10 keep every wire that their edits do not touch.
 STAMP_$(1)_eco3 := flow/lib/eco_local.tcl flow/lib/eco_finish.tcl flow/lib/diodes.tcl flow/lib/clock_pull.tcl \
-        $(wildcard flow/$(1)/eco_local.tcl flow/$(1)/eco_keep.tcl flow/$(1)/diode_hold.tcl)
+        flow/lib/diode_hold.tcl $(wildcard flow/$(1)/eco_local.tcl flow/$(1)/eco_keep.tcl)
 $(call local_round,$(1),8_eco,9_eco)
 $(call local_round,$(1),9_eco,10_eco)
 

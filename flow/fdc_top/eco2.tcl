@@ -175,9 +175,9 @@ if {$eco_source eq "extraction"} {
     source $flow_lib/clock_pull.tcl
 
     # The clock edits below are the round's own, and they may connect to a
-    # clock net held dont_touch for its diodes (flow/fdc_top/diode_hold.tcl):
+    # clock net held dont_touch for its diodes (flow/lib/diode_hold.tcl):
     # such nets are freed for them and held again before the repairs.
-    source $block_dir/diode_hold.tcl
+    source $flow_lib/diode_hold.tcl
     set freed_nets [free_diode_nets $kit_antenna_cell]
 
     trim_delay_chains clk 3

@@ -16,9 +16,9 @@
 # The mend may connect to a clock net held dont_touch for its diodes, as
 # it did in the second round of the release run (ODB-0373 at
 # clktop_y167_net), so such nets are freed for it and held again after it.
-# flow/fdc_top/diode_hold.tcl also frees them for each round's antenna
+# flow/lib/diode_hold.tcl also frees them for each round's antenna
 # repair.
-source $block_dir/diode_hold.tcl
+source $flow_lib/diode_hold.tcl
 if {$eco_stage eq "9_eco"} {
     source $flow_lib/clock_pull.tcl
     set freed_nets [free_diode_nets $kit_antenna_cell]

@@ -12,7 +12,9 @@ detailed_route -output_drc $build_dir/reports/${eco_stage}_drc.rpt {*}$route_arg
 # check and repair repeat on the detailed routes. The repair's own reroute
 # marks guides congested where overflow is left, and the detailed router
 # then refuses them (DRT-0352), so one more incremental pass writes them
-# unmarked.
+# unmarked. The repair runs with the diode-held nets freed
+# (flow/lib/diode_hold.tcl).
+source $flow_lib/diode_hold.tcl
 for {set round 1} {$round <= 3} {incr round} {
     set violations [check_antennas]
     puts "${eco_script}: antenna round $round, $violations nets"

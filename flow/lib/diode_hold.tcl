@@ -1,5 +1,5 @@
 # =============================================================================
-# diode_hold.tcl    Diode-kept nets freed for the top's own clock edits
+# diode_hold.tcl    Diode-kept nets freed for clock edits and diodes
 # =============================================================================
 
 # keep_diode_nets (flow/lib/diodes.tcl) holds a net dont_touch for the
