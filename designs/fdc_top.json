@@ -2,6 +2,7 @@
   "top": "fdc_top",
   "files": [
     "rtl/lib/fdc_clock_gate.sv",
+    "rtl/lib/fdc_reset_retime.sv",
     "rtl/lib/fdc_reset_sync.sv",
     "rtl/lib/fdc_sram_1p_256x64.sv",
     "rtl/lib/fdc_sram_2p_256x32.sv",
@@ -89,7 +90,8 @@
       "+test=ahb_weights +seed=5",
       "+test=mbist",
       "+test=load",
-      "+test=framing"
+      "+test=framing",
+      "+test=counter_saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -258,9 +258,10 @@ Writes are not posted: a write's data phase ends only once the write has been
 done in the clk domain, so a following access always sees it. ahb_hrdata is
 valid in the last cycle of a read's data phase. One crossing channel serves
 weight and counter accesses. It is a four-phase request whose acknowledge
-crosses back as a two-bit Gray code, so a crossing access that follows
-another at once waits longer, 9 to 13 wait states for a counter and 12 to
-16 for a weight access in LOAD. While hresetn is asserted and in the two
+crosses back, with the access's OKAY or ERROR, as a three-bit Gray code, so
+a reset of either domain never turns one result into the other. A crossing
+access that follows another at once waits longer, 9 to 13 wait states for a
+counter and 12 to 16 for a weight access in LOAD. While hresetn is asserted and in the two
 hclk cycles of its release, ahb_hreadyout is low. No transfer may address
 the slave while hresetn is low or in the two hclk cycles after it rises,
 unless the fabric's HREADY follows ahb_hreadyout in those cycles, so that
@@ -410,9 +411,10 @@ Every other code selects BYPASS.
 +-------------+------+--------+----------------------------------------------------------------+
 | BYPASS      | 1111 | 1      | one-bit bypass                                                 |
 +-------------+------+--------+----------------------------------------------------------------+
-| BIST_START  | 0100 | 1      | a start request is raised while the TAP stays in Run-Test/Idle |
-|             |      |        | with this instruction, and a BIST start is taken on its rising |
-|             |      |        | edge                                                           |
+| BIST_START  | 0100 | 1      | a start request is raised at the tck edge that enters          |
+|             |      |        | Run-Test/Idle with this instruction and stays raised while the |
+|             |      |        | TAP stays there. A BIST start is taken on its rising edge, and |
+|             |      |        | tck may stop at 0 after the entry edge                         |
 +-------------+------+--------+----------------------------------------------------------------+
 | BIST_STATUS | 0101 | 40     | captured in Capture-DR, [19:0] done, [39:20] fail, shifted out |
 |             |      |        | from bit 0                                                     |

@@ -710,8 +710,10 @@ alone becomes usable again after a LOAD state without writes. When
 CTRL.ENABLE is cleared or CTRL.LOAD is set in a running state, samples are
 ignored from that cycle on, an unfinished block is dropped, the complete
 blocks are processed and output, and the state changes once the pipeline
-has drained. A block that ends while the engines or the sweep queue cannot
-take it is dropped and sets OVERRUN.
+has drained. The burst ends in that cycle, so a block that starts once
+samples are taken again is the first block of a new burst, which is
+transformed but not output and not updated from. A block that ends while
+the engines or the sweep queue cannot take it is dropped and sets OVERRUN.
 
 5.3 Branch mode
 ---------------
@@ -778,8 +780,9 @@ first three output blocks combine with the weights as they stand. Weights
 are kept across bursts.
 
 A burst ends when 64 cycles pass without a sample written into a window,
-which includes the cycles after a 128th sample without a new smp_start. An
-unfinished block at that point is dropped and sets FRAME_ERR. The sequencer
+which includes the cycles after a 128th sample without a new smp_start,
+and in the cycle in which acceptance is withdrawn (section 5.2). An
+unfinished block at the end gap is dropped and sets FRAME_ERR. The sequencer
 then completes the blocks in flight and releases the error spectra of the
 last three output blocks, which no sweep will read, as each reaches OUT and
 without an overrun. IDLE follows in the cycle after the last of these
@@ -849,8 +852,9 @@ minimum length.
 |            |        | crossing                             | CTRL and sticky STATUS bits are kept             |                |
 +------------+--------+--------------------------------------+--------------------------------------------------+----------------+
 | hresetn    | hclk   | CTRL, sticky STATUS bits, hclk side  | ENABLE and LOAD read 0 in the clk domain, so a   | 40 ns (4 hclk, |
-|            |        | of every crossing                    | burst ends and drains to OFF, a pending weight   | 5.3 clk)       |
-|            |        |                                      | request is withdrawn, counters are kept          |                |
+|            |        | of every crossing but the views of   | burst ends and drains to OFF, a pending weight   | 5.3 clk)       |
+|            |        | STATE and LOADED, which STATUS shows | request is withdrawn, counters are kept          |                |
+|            |        | from the first read after release    |                                                  |                |
 +------------+--------+--------------------------------------+--------------------------------------------------+----------------+
 | tst_trst_n | tck    | TAP to Test-Logic-Reset, instruction | nothing, a running BIST continues and no BIST    | 160 ns (4 tck) |
 |            |        | IDCODE, BIST start request           | start is issued                                  |                |
@@ -868,8 +872,11 @@ ahb_hreadyout, a transfer that starts as the pin rises waits and is then
 served. A request that crossed into the clk
 domain before rst_n is answered with ERROR after the release and is never
 served. A reset of one domain alone never starts a BIST, a weight access or
-a counter clear in another domain. The SRAM contents are kept through every
-reset.
+a counter clear in another domain. The weight bank's contents are kept
+through every reset: the registers that drive its pins take rst_n on clk
+edges, two or three cycles after the pin falls, so a reset never cuts a
+write short. The other SRAMs hold only the working data of a burst, which
+rst_n ends.
 
 6.3 Modes
 ---------

@@ -73,12 +73,17 @@ module fdc_registers (
     localparam logic [1:0]  TARGET_BLOCK_COUNT = 2'd2;
     localparam logic [1:0]  TARGET_BLOCK_MAX   = 2'd3;
 
-    // The channel state crosses to hclk as a two-bit Gray code, so a sample
-    // taken during a change reads either the old or the new state.
-    localparam logic [1:0]  CHANNEL_IDLE  = 2'b00;
-    localparam logic [1:0]  CHANNEL_BUSY  = 2'b01;
-    localparam logic [1:0]  CHANNEL_DONE  = 2'b11;
-    localparam logic [1:0]  CHANNEL_CLEAR = 2'b10;
+    // The channel state crosses to hclk as a Gray sequence, so a sample taken
+    // during a step reads either the old or the new state. The result of an
+    // access is part of the state. A clear by rst_n changes two bits at
+    // once, but never passes through the other result, so a refusal can be
+    // lost to the reset and never read as OKAY.
+    localparam logic [2:0]  CHANNEL_IDLE        = 3'b000;
+    localparam logic [2:0]  CHANNEL_BUSY        = 3'b001;
+    localparam logic [2:0]  CHANNEL_DONE        = 3'b011;
+    localparam logic [2:0]  CHANNEL_CLEAR       = 3'b010;
+    localparam logic [2:0]  CHANNEL_ERROR       = 3'b101;
+    localparam logic [2:0]  CHANNEL_ERROR_CLEAR = 3'b100;
 
     // Read data select
     localparam logic [2:0]  READ_NONE   = 3'd0;
@@ -109,7 +114,7 @@ module fdc_registers (
     logic [2:0]  state_sync;
     logic [2:0]  state_last;
     logic [2:0]  state_view;
-    logic [1:0]  channel_view;
+    logic [2:0]  channel_view;
 
     logic [11:0] control;
     logic [3:0]  sticky;
@@ -144,9 +149,8 @@ module fdc_registers (
     logic [2:0]  state_clk;
     logic        loaded_clk;
     logic        host_ok_clk;
-    logic [1:0]  channel;
+    logic [2:0]  channel;
     logic        channel_refused;
-    logic        channel_error;
     logic [31:0] channel_data;
     logic [1:0]  clk_settle;
     logic        armed;
@@ -172,21 +176,24 @@ module fdc_registers (
         .q     (host_ok)
     );
 
+    // The views of LOADED and STATE carry no reset, so that STATUS shows the
+    // clk domain from the first read after hresetn. At power-up they settle
+    // within four hclk cycles of rst_n, inside its minimum length.
     fdc_sync #(.WIDTH(1)) u_loaded_sync (
         .clk   (hclk),
-        .rst_n (hresetn),
+        .rst_n (1'b1),
         .d     (loaded_clk),
         .q     (loaded)
     );
 
     fdc_sync #(.WIDTH(3)) u_state_sync (
         .clk   (hclk),
-        .rst_n (hresetn),
+        .rst_n (1'b1),
         .d     (state_clk),
         .q     (state_sync)
     );
 
-    fdc_sync #(.WIDTH(2)) u_channel_sync (
+    fdc_sync #(.WIDTH(3)) u_channel_sync (
         .clk   (hclk),
         .rst_n (hresetn),
         .d     (channel),
@@ -230,18 +237,20 @@ module fdc_registers (
         .target_pulse (sticky_set[3])
     );
 
-    // Settling and state filter
+    // Settling
     always_ff @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             hclk_settle <= '0;
-            state_last  <= '0;
-            state_view  <= '0;
         end else begin
             hclk_settle <= {hclk_settle[0], 1'b1};
-            state_last  <= state_sync;
-            if (state_sync == state_last) begin
-                state_view <= state_sync;
-            end
+        end
+    end
+
+    // State filter
+    always_ff @(posedge hclk) begin
+        state_last <= state_sync;
+        if (state_sync == state_last) begin
+            state_view <= state_sync;
         end
     end
 
@@ -333,12 +342,11 @@ module fdc_registers (
 
                 BUS_WAIT: begin
                     if (channel_view == CHANNEL_DONE) begin
-                        request      <= 1'b0;
-                        if (channel_error) begin
-                            bus_state <= BUS_ERROR_FIRST;
-                        end else begin
-                            bus_state <= BUS_IDLE;
-                        end
+                        request   <= 1'b0;
+                        bus_state <= BUS_IDLE;
+                    end else if (channel_view == CHANNEL_ERROR) begin
+                        request   <= 1'b0;
+                        bus_state <= BUS_ERROR_FIRST;
                     end else if (!clk_running) begin
                         request   <= 1'b0;
                         bus_state <= BUS_ERROR_FIRST;
@@ -457,7 +465,6 @@ module fdc_registers (
             armed           <= 1'b0;
             channel         <= CHANNEL_IDLE;
             channel_refused <= 1'b0;
-            channel_error   <= 1'b0;
             withdrawn       <= 1'b0;
             withdraw_count  <= '0;
             host_req        <= 1'b0;
@@ -477,7 +484,6 @@ module fdc_registers (
                             armed <= 1'b1;
                         end else begin
                             channel_refused <= !armed || !bus_running;
-                            channel_error   <= 1'b0;
                             channel         <= CHANNEL_BUSY;
                             host_req        <= armed && bus_running && (request_target == TARGET_WEIGHT);
                         end
@@ -486,20 +492,17 @@ module fdc_registers (
 
                 CHANNEL_BUSY: begin
                     if (channel_refused) begin
-                        channel_error <= 1'b1;
-                        channel       <= CHANNEL_DONE;
+                        channel <= CHANNEL_ERROR;
                     end else if (withdrawn) begin
                         withdraw_count <= withdraw_count + 2'd1;
                         if (withdraw_count == 2'd3) begin
-                            withdrawn     <= 1'b0;
-                            channel_error <= 1'b1;
-                            channel       <= CHANNEL_DONE;
+                            withdrawn <= 1'b0;
+                            channel   <= CHANNEL_ERROR;
                         end
                     end else if (target == TARGET_WEIGHT) begin
                         if (host_ack) begin
-                            host_req      <= 1'b0;
-                            channel_error <= host_err;
-                            channel       <= CHANNEL_DONE;
+                            host_req <= 1'b0;
+                            channel  <= host_err ? CHANNEL_ERROR : CHANNEL_DONE;
                         end else if (!bus_running) begin
                             host_req       <= 1'b0;
                             withdrawn      <= 1'b1;
@@ -516,6 +519,12 @@ module fdc_registers (
                 CHANNEL_DONE: begin
                     if (!request_sync) begin
                         channel <= CHANNEL_CLEAR;
+                    end
+                end
+
+                CHANNEL_ERROR: begin
+                    if (!request_sync) begin
+                        channel <= CHANNEL_ERROR_CLEAR;
                     end
                 end
 

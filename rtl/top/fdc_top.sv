@@ -55,6 +55,7 @@ module fdc_top (
     logic rst_clk_n;
     logic rst_hclk_n;
     logic rst_tck_n;
+    logic rst_sweep_n;
 
     fdc_reset_sync u_rst_clk (
         .clk       (clk),
@@ -75,6 +76,17 @@ module fdc_top (
         .rst_pin_n (tst_trst_n),
         .test_mode (tst_mode),
         .rst_n     (rst_tck_n)
+    );
+
+    // The weight sweep takes a reset that also asserts on a clk edge, and
+    // uses it synchronously, so that the weight bank's pins never move
+    // between clk edges. It asserts two or three edges after rst_n falls and
+    // releases two cycles after rst_clk_n.
+    fdc_reset_retime u_rst_sweep (
+        .clk       (clk),
+        .rst_in_n  (rst_clk_n),
+        .test_mode (tst_mode),
+        .rst_n     (rst_sweep_n)
     );
 
     // ------------------------------------------------------------------------
@@ -285,9 +297,11 @@ module fdc_top (
         .gated_clk   (clk_sample_b)
     );
 
+    // The sweep clock runs while the sweep is held in reset, so that its
+    // synchronous reset takes effect.
     fdc_clock_gate u_cg_sweep (
         .clk         (clk),
-        .enable      (sweep_clock_enable),
+        .enable      (sweep_clock_enable | ~rst_sweep_n),
         .test_enable (tst_scan_en),
         .gated_clk   (clk_sweep)
     );
@@ -417,7 +431,7 @@ module fdc_top (
 
     fdc_weight_sweep u_weight_sweep (
         .clk            (clk_sweep),
-        .rst_n          (rst_clk_n),
+        .rst_n          (rst_sweep_n),
         .sw_start       (sw_start),
         .sw_single      (sw_single),
         .sw_fade        (sw_fade),

@@ -76,6 +76,11 @@ module fdc_weight_sweep (
     // both.
     localparam int STAGES = 15;
 
+    // rst_n asserts and releases on clk edges and every register here takes
+    // it synchronously, because the weight bank samples its pins at every
+    // clk edge and a clear between edges could complete a write with a
+    // cleared address or mask.
+
     typedef enum logic [1:0] {
         HOST_IDLE,
         HOST_ACCESS,
@@ -139,7 +144,7 @@ module fdc_weight_sweep (
     assign offset_a = 7'(sw_mu) + 7'sd11 - 7'(sw_exp_e3) - 7'(sw_exp_a3);
     assign offset_b = 7'(sw_mu) + 7'sd11 - 7'(sw_exp_e3) - 7'(sw_exp_b3);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             block_single     <= 1'b0;
             block_fade       <= 1'b0;
@@ -179,7 +184,7 @@ module fdc_weight_sweep (
     // Bin issue and stage pipeline
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             issuing   <= 1'b0;
             issue_bin <= '0;
@@ -204,7 +209,7 @@ module fdc_weight_sweep (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             sw_busy       <= 1'b0;
             sw_done       <= 1'b0;
@@ -232,7 +237,7 @@ module fdc_weight_sweep (
 
     // E(n-3) is read in cycle 2k + 1, X_A(n) and X_B(n) in cycle 2k + 6.
     // Each address advances in the cycle after its read.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             err_out_en   <= 1'b0;
             err_out_addr <= '0;
@@ -269,10 +274,15 @@ module fdc_weight_sweep (
     // Reads fall in even cycles (2k + 6) and write-backs in odd ones
     // (2k + 11), so bin k is written five cycles after its read and before
     // any later read of it. Host accesses wait until the sweep is over.
+    //
+    // Outside a sweep the address, mask and data follow the host request
+    // fields, which change only on clk edges, and host_issue drives only the
+    // enables. host_req and host_allowed are cleared asynchronously in their
+    // own units, so a field loaded on host_issue could take a mixed value.
     assign weight_read_next  = stage[5];
     assign weight_write_next = stage[10] && block_writes;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             wt_mem_en           <= 1'b0;
             wt_mem_we           <= 1'b0;
@@ -289,12 +299,12 @@ module fdc_weight_sweep (
                 wt_mem_addr <= weight_read_bin;
             end else if (weight_write_next) begin
                 wt_mem_addr <= weight_write_bin;
-            end else if (host_issue) begin
+            end else if (!sw_busy) begin
                 wt_mem_addr <= host_addr[8:1];
             end
             if (weight_write_next) begin
                 wt_mem_wmask <= block_single ? {{34{1'b1}}, 30'd0} : {64{1'b1}};
-            end else if (host_issue) begin
+            end else if (!sw_busy) begin
                 wt_mem_wmask <= host_addr[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
             end
             if (start) begin
@@ -321,7 +331,7 @@ module fdc_weight_sweep (
     always_ff @(posedge clk) begin
         if (stage[9]) begin
             wt_mem_wdata <= weight_next;
-        end else if (host_issue) begin
+        end else if (!sw_busy) begin
             wt_mem_wdata <= {host_wdata, host_wdata};
         end
     end
@@ -339,7 +349,7 @@ module fdc_weight_sweep (
     assign host_issue  = host_phase == HOST_IDLE && host_req && host_allow && !sw_busy;
     assign host_refuse = host_phase == HOST_IDLE && host_req && !host_allow;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             host_phase <= HOST_IDLE;
             host_stage <= '0;
@@ -466,7 +476,7 @@ module fdc_weight_sweep (
     // Inverse engine writes
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             ifft_in_valid <= 1'b0;
             ifft_in_addr  <= '0;
@@ -488,7 +498,7 @@ module fdc_weight_sweep (
     logic [8:0] weight_write_count;
     logic [8:0] delay_read_count;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             weight_sweep_access <= 1'b0;
             weight_write_count  <= '0;
