@@ -14,8 +14,9 @@ all: test
 # Test command of the README
 # -----------------------------------------------------------------------------
 
-# The model checks count as one test and every bench run as one. A bench
-# that fails to build counts as a failure even though it printed no run.
+# The model checks count as one test, every bench run as one and the
+# weight bank's reset structure as one. A bench that fails to build counts
+# as a failure even though it printed no run.
 test:
 	@mkdir -p build
 	@passed=0; failed=0; \
@@ -29,6 +30,11 @@ test:
 	passed=$$((passed + $$(grep -c "^pass " build/test_bench.log))); \
 	failed=$$((failed + $$(grep -c "^FAIL " build/test_bench.log))); \
 	if [ $$bench_status -ne 0 ] && [ $$failed -eq 0 ]; then failed=1; tail -20 build/test_bench.log; fi; \
+	if $(MAKE) --no-print-directory check-weight-reset > build/test_weight_reset.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass  weight bank reset structure"; \
+	else \
+	    failed=$$((failed + 1)); echo "FAIL  weight bank reset structure"; tail -20 build/test_weight_reset.log; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

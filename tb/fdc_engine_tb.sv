@@ -341,10 +341,13 @@ module fdc_engine_tb;
         ctl_start = 1'b0;
     endtask
 
+    // A release while out_ready is low is ignored, so it sets no new t.
     task automatic pulse_release();
-        ctl_release   = 1'b1;
-        release_edge  = cycle + 1;
-        release_valid = out_ready;
+        ctl_release = 1'b1;
+        if (out_ready) begin
+            release_edge  = cycle + 1;
+            release_valid = 1'b1;
+        end
         @(negedge clk);
         ctl_release = 1'b0;
     endtask
@@ -546,6 +549,102 @@ module fdc_engine_tb;
     // ========================================================================
     // Runs
     // ========================================================================
+
+    // ------------------------------------------------------------------------
+    // Release while out_ready is low
+    // ------------------------------------------------------------------------
+
+    longint done_cycle;
+
+    initial begin
+        done_cycle = -1;
+    end
+
+    always @(negedge clk) begin
+        if (ctl_done) begin
+            done_cycle = cycle;
+        end
+    end
+
+    // A in OUT, B done in cycle d and released at r = d - lead, so that B
+    // waits in T1. A second release at r + 2 finds out_ready low and must be
+    // ignored, so B stays in OUT until the next release.
+    task automatic run_release_while_low();
+        longint start_cycle;
+        longint release_cycle;
+        longint latency;
+        int     first;
+        int     second;
+        int     waited;
+
+        load_case("fb_inverse_random");
+        if (transforms < 4) begin
+            fail("release while low: the case has fewer than four transforms");
+            return;
+        end
+
+        for (int lead = 0; lead <= 2; lead++) begin
+            first  = lead;
+            second = lead + 1;
+            reset_engine(case_mode, case_inverse);
+
+            // A goes straight into the free OUT
+            write_input(first, 1);
+            start_cycle = start_edge - 1;
+            waited = 0;
+            while (!ctl_done && waited < DONE_LIMIT) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            latency = cycle - start_cycle;
+            @(negedge clk);
+            read_out(first, "release while low, A");
+
+            // B ends while A is still in OUT
+            write_input(second, 1);
+            start_cycle = start_edge - 1;
+            if (lead == 0) begin
+                waited = 0;
+                while (!ctl_done && waited < DONE_LIMIT) begin
+                    @(negedge clk);
+                    waited = waited + 1;
+                end
+            end else begin
+                while (cycle < start_cycle + latency - lead) begin
+                    @(negedge clk);
+                end
+            end
+            release_cycle = cycle;
+            pulse_release();
+            wait_cycles(1);
+            if (out_ready) begin
+                fail($sformatf("release while low, lead %0d: out_ready high in t+2 of the first release", lead));
+            end
+            pulse_release();
+
+            if (done_cycle < release_cycle || done_cycle > release_cycle + 2) begin
+                fail($sformatf("release while low, lead %0d: ctl_done of B in %0d, release in %0d, outside d-2 to d",
+                               lead, done_cycle, release_cycle));
+            end
+
+            // B must stay in OUT from t+3 of the first release on
+            for (int k = 3; k < 40; k++) begin
+                if (!out_ready) begin
+                    fail($sformatf("release while low, lead %0d: out_ready low in t+%0d, so the release in t+2 was taken",
+                                   lead, k));
+                    break;
+                end
+                @(negedge clk);
+            end
+            read_out(second, "release while low, B");
+            pulse_release();
+            wait_cycles(4);
+            if (out_ready) begin
+                fail($sformatf("release while low, lead %0d: out_ready high after B was released", lead));
+            end
+        end
+        note("release while low: three leads checked");
+    endtask
 
     task automatic run_start_while_busy();
         int previous_overruns;
@@ -751,6 +850,7 @@ module fdc_engine_tb;
                 run_case("os_random", 5, 1'b1);
                 run_case("zp_random", 1, 1'b1);
                 run_start_while_busy();
+                run_release_while_low();
             end
             "bist": run_bist();
             "bist_faults": run_bist_faults();

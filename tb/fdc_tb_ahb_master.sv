@@ -143,4 +143,54 @@ module fdc_tb_ahb_master (
         @(negedge hclk);
     endtask
 
+    // Two transfers with their address phases spacing cycles apart, where 1
+    // is back to back. The first must be a zero-wait access for spacings
+    // above 1, and the bus is idle in between.
+    task automatic pair_spaced(input logic write_1, input logic [11:0] address_1, input logic [31:0] wdata_1,
+                               input logic write_2, input logic [11:0] address_2, input logic [31:0] wdata_2,
+                               input int spacing,
+                               output logic [31:0] rdata_1, output logic error_1,
+                               output logic [31:0] rdata_2, output logic error_2);
+        @(negedge hclk);
+        hsel   = 1'b1;
+        haddr  = address_1;
+        htrans = TRANS_NONSEQ;
+        hwrite = write_1;
+        hsize  = 3'b010;
+        while (!hreadyout) begin
+            @(negedge hclk);
+        end
+        @(negedge hclk);
+        hwdata = write_1 ? wdata_1 : 32'h0;
+        if (spacing <= 1) begin
+            haddr  = address_2;
+            hwrite = write_2;
+        end else begin
+            hsel   = 1'b0;
+            htrans = TRANS_IDLE;
+            hwrite = 1'b0;
+        end
+        data_phase(rdata_1, error_1);
+
+        for (int cycle = 2; cycle <= spacing; cycle++) begin
+            @(negedge hclk);
+            if (cycle == spacing) begin
+                hsel   = 1'b1;
+                haddr  = address_2;
+                htrans = TRANS_NONSEQ;
+                hwrite = write_2;
+            end
+        end
+        while (!hreadyout) begin
+            @(negedge hclk);
+        end
+        @(negedge hclk);
+        hsel   = 1'b0;
+        htrans = TRANS_IDLE;
+        hwrite = 1'b0;
+        hwdata = write_2 ? wdata_2 : 32'h0;
+        data_phase(rdata_2, error_2);
+        @(negedge hclk);
+    endtask
+
 endmodule

@@ -6,12 +6,14 @@ module fdc_tb_jtag_driver (
     input  logic tck,
     output logic tms,
     output logic tdi,
-    input  logic tdo
+    input  logic tdo,
+    output logic tck_stop
 );
 
     initial begin
-        tms = 1'b1;
-        tdi = 1'b0;
+        tms      = 1'b1;
+        tdi      = 1'b0;
+        tck_stop = 1'b0;
     end
 
     // TMS and TDI change on the falling edge, TDO is sampled on the rising edge
@@ -111,6 +113,28 @@ module fdc_tb_jtag_driver (
         clock_tms(1'b0);
         clock_tms(1'b0);
         shift(length, data_in, data_out);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Stopped clock
+    // ------------------------------------------------------------------------
+
+    // The bench's tck source skips every rising edge while tck_stop is set,
+    // so tck stays at 0. A stop requested at a falling edge takes effect at
+    // once, and a restart resumes on the source's own edge grid.
+    task automatic stop_clock();
+        tck_stop = 1'b1;
+    endtask
+
+    task automatic start_clock();
+        tck_stop = 1'b0;
+    endtask
+
+    // Load an instruction, enter Run-Test/Idle and stop tck at the falling
+    // edge after the entry edge
+    task automatic shift_ir_stop(input logic [3:0] instruction, output logic [3:0] captured);
+        shift_ir(instruction, captured);
+        stop_clock();
     endtask
 
 endmodule

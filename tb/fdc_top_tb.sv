@@ -18,6 +18,7 @@ module fdc_top_tb;
 
     localparam logic [31:0] ID_VALUE         = 32'h4644_4301;
     localparam logic [31:0] IDCODE_VALUE     = 32'h1fdc_0001;
+    localparam logic [31:0] CTRL_ENABLE      = 32'h0000_0001;
     localparam logic [31:0] CTRL_LOAD        = 32'h0000_0002;
 
     localparam int STATE_OFF    = 0;
@@ -34,18 +35,26 @@ module fdc_top_tb;
     localparam logic [3:0] IR_BYPASS      = 4'b1111;
 
     // Minimum reset lengths and the output latency of the specification
-    localparam real RST_N_MIN_NS      = 40.0;
-    localparam real HRESETN_MIN_NS    = 40.0;
-    localparam real TRST_N_MIN_NS     = 160.0;
-    localparam int  OUTPUT_LATENCY    = 1704;
-    localparam int  SAMPLE_SPACING    = 5;
-    localparam int  BLOCK_PERIOD      = 640;
-    localparam int  LOOP_LIMIT        = 2400;
-    localparam int  SLOW_PERIOD       = 780;
-    localparam int  SLOW_LOOP_EXCESS  = 1554;
-    localparam int  SWEEP_WAIT_LIMIT  = 600;
-    localparam int  BIST_CYCLE_LIMIT  = 12000;
-    localparam int  BIST_MIN_CYCLES   = 5000;
+    localparam real RST_N_MIN_NS        = 40.0;
+    localparam real HRESETN_MIN_NS      = 40.0;
+    localparam real TRST_N_MIN_NS       = 160.0;
+    localparam int  OUTPUT_LATENCY      = 1704;
+    localparam int  LATENCY_TOLERANCE   = 64;
+    localparam int  COUNTER_LIMIT       = 65535;
+    localparam int  SATURATION_GAP      = 70000;
+    localparam int  LONE_SPACING        = 60;
+    localparam int  SAMPLE_SPACING      = 5;
+    localparam int  BLOCK_PERIOD        = 640;
+    localparam int  LOOP_LIMIT          = 2400;
+    localparam int  SLOW_PERIOD         = 780;
+    localparam int  SLOW_LOOP_EXCESS    = 1554;
+    localparam int  SWEEP_WAIT_LIMIT    = 600;
+    localparam int  BIST_CYCLE_LIMIT    = 12000;
+    localparam int  BIST_MIN_CYCLES     = 5000;
+    localparam int  BIST_STOPPED_CYCLES = 5500;
+    localparam int  REFUSAL_DELAY_FIRST = 10;
+    localparam int  REFUSAL_DELAY_LAST  = 100;
+    localparam int  REFUSAL_DELAY_STEP  = 3;
 
     // ========================================================================
     // Clocks, resets and run options
@@ -112,12 +121,17 @@ module fdc_top_tb;
         end
     end
 
+    // The JTAG driver can hold tck at 0 by skipping its rising edges
+    logic tck_stop;
+
     initial begin
         wait (clocks_ready);
         #(1.7);
         forever begin
             #(tck_period_ns / 2.0);
-            tck = ~tck;
+            if (tck || !tck_stop) begin
+                tck = ~tck;
+            end
         end
     end
 
@@ -206,10 +220,11 @@ module fdc_top_tb;
     );
 
     fdc_tb_jtag_driver u_jtag (
-        .tck (tck),
-        .tms (tst_tms),
-        .tdi (tst_tdi),
-        .tdo (tst_tdo)
+        .tck      (tck),
+        .tms      (tst_tms),
+        .tdi      (tst_tdi),
+        .tdo      (tst_tdo),
+        .tck_stop (tck_stop)
     );
 
     fdc_tb_sample_driver u_samples (
@@ -980,8 +995,150 @@ module fdc_top_tb;
             fail($sformatf("ENABLE cleared: %0d output blocks, expected 1", u_monitor.blocks - first_blocks));
         end
 
+        run_enable_dip();
+
         // Legal traffic slower than the schedule
         run_scenario("workload_slow", 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // ENABLE cleared for a few cycles in a burst
+    // ------------------------------------------------------------------------
+
+    localparam int DIP_BLOCKS = 8;
+
+    longint block_first_cycle [DIP_BLOCKS];
+    longint block_end_cycle   [DIP_BLOCKS];
+    logic   block_output      [DIP_BLOCKS];
+    longint dip_clear_cycle;
+    longint dip_set_cycle;
+
+    task automatic enable_dip(input int sample, input int delay, input int low_cycles, input logic [31:0] value);
+        wait (u_samples.samples >= sample);
+        wait_cycles(delay);
+        reg_write(ADDR_CTRL, value & ~CTRL_ENABLE);
+        dip_clear_cycle = cycle_now();
+        wait_cycles(low_cycles);
+        reg_write(ADDR_CTRL, value);
+        dip_set_cycle = cycle_now();
+    endtask
+
+    // Blocks of the workload at one sample per 5 cycles, with the first
+    // sample of block late_block given late_gap instead
+    task automatic send_blocks(input int count, input int late_block, input int late_gap);
+        int gap;
+        for (int b = 0; b < count; b++) begin
+            for (int i = 0; i < 128; i++) begin
+                gap = (i > 0) ? SAMPLE_SPACING : ((b == 0) ? 16 : ((b == late_block) ? late_gap : SAMPLE_SPACING));
+                send_sample(b * 128 + i, gap, i == 0);
+                if (i == 0) begin
+                    block_first_cycle[b] = u_samples.last_sample_cycle;
+                end
+            end
+            block_end_cycle[b] = u_samples.last_sample_cycle;
+        end
+    endtask
+
+    // Every sym_start since first_start must lie OUTPUT_LATENCY cycles after
+    // T of a block marked for output, and each such block must have one.
+    task automatic check_output_blocks(input string name, input int first_start, input int count);
+        longint start;
+        int     block;
+        int     found [DIP_BLOCKS];
+        int     expected;
+        logic [31:0] block_count;
+
+        foreach (found[b]) found[b] = 0;
+        for (int i = first_start; i < u_monitor.start_cycles.size(); i++) begin
+            start = u_monitor.start_cycles[i];
+            block = -1;
+            for (int b = 0; b < count; b++) begin
+                if (start >= block_end_cycle[b] + OUTPUT_LATENCY - LATENCY_TOLERANCE
+                    && start <= block_end_cycle[b] + OUTPUT_LATENCY + LATENCY_TOLERANCE) begin
+                    block = b;
+                end
+            end
+            if (block < 0) begin
+                fail($sformatf("%s: sym_start in cycle %0d matches no block", name, start));
+            end else begin
+                note($sformatf("%s: block %0d output, sym_start %0d cycles after its T", name, block,
+                               start - block_end_cycle[block]));
+                found[block] = found[block] + 1;
+                if (!block_output[block]) begin
+                    fail($sformatf("%s: block %0d output (sym_start %0d cycles after its T), but it must not be",
+                                   name, block, start - block_end_cycle[block]));
+                end
+            end
+        end
+
+        expected = 0;
+        for (int b = 0; b < count; b++) begin
+            expected = expected + int'(block_output[b]);
+            if (block_output[b] && found[b] != 1) begin
+                fail($sformatf("%s: block %0d has %0d sym_start, expected 1", name, b, found[b]));
+            end
+        end
+        reg_read(ADDR_BLOCK_COUNT, block_count);
+        if (block_count != 32'(expected)) begin
+            fail($sformatf("%s: BLOCK_COUNT %0d, expected %0d", name, block_count, expected));
+        end
+    endtask
+
+    // ENABLE cleared and set again ends the burst, so the next complete block
+    // opens a new burst and is not output.
+    task automatic run_enable_dip();
+        logic [31:0] value;
+        int          first_start;
+        int          base;
+
+        value = u_scenario.ctrl_for(0);
+        u_monitor.compare = 1'b0;
+
+        // Cleared inside block 4 after sample 119, set again 25 cycles later,
+        // and block 5 on time. Block 4 is dropped and block 5 opens a burst.
+        reg_write(ADDR_CTRL, value);
+        wait_state(STATE_IDLE, 200, "IDLE before the ENABLE dip in a block");
+        reg_write(ADDR_BLOCK_COUNT, 32'h0);
+        reg_write(ADDR_STATUS, 32'h0000_0f00);
+        first_start  = u_monitor.start_cycles.size();
+        base         = u_samples.samples;
+        block_output = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1};
+        fork
+            enable_dip(base + 4 * 128 + 120, 0, 25, value);
+        join_none
+        send_blocks(8, -1, 0);
+        if (dip_clear_cycle - 3 < block_end_cycle[3] + 115 * SAMPLE_SPACING
+            || dip_set_cycle + 3 >= block_first_cycle[5]) begin
+            fail($sformatf("ENABLE dip in block 4: CTRL writes done in cycles %0d and %0d, outside block 4",
+                           dip_clear_cycle, dip_set_cycle));
+        end
+        note($sformatf("ENABLE dip in block 4: CTRL writes done %0d and %0d cycles after its sample 119",
+                       dip_clear_cycle - (block_first_cycle[4] + 119 * SAMPLE_SPACING),
+                       dip_set_cycle - (block_first_cycle[4] + 119 * SAMPLE_SPACING)));
+        wait_cycles(3 * BLOCK_PERIOD + OUTPUT_LATENCY);
+        wait_state(STATE_IDLE, 4000, "ENABLE dip in block 4, end of burst");
+        check_output_blocks("ENABLE dip in block 4", first_start, 8);
+
+        // Cleared 12 cycles after T of block 3 and set 14 cycles later, with
+        // block 4 starting 40 cycles after T. Block 4 opens a burst.
+        reg_write(ADDR_BLOCK_COUNT, 32'h0);
+        reg_write(ADDR_STATUS, 32'h0000_0f00);
+        first_start  = u_monitor.start_cycles.size();
+        base         = u_samples.samples;
+        block_output = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+        fork
+            enable_dip(base + 4 * 128, 10, 11, value);
+        join_none
+        send_blocks(7, 4, 40);
+        if (dip_clear_cycle - 3 < block_end_cycle[3] || dip_set_cycle + 3 >= block_first_cycle[4]) begin
+            fail($sformatf("ENABLE dip between blocks 3 and 4: CTRL writes done in cycles %0d and %0d, T %0d, next start %0d",
+                           dip_clear_cycle, dip_set_cycle, block_end_cycle[3], block_first_cycle[4]));
+        end
+        note($sformatf("ENABLE dip between blocks 3 and 4: CTRL writes done %0d and %0d cycles after T",
+                       dip_clear_cycle - block_end_cycle[3], dip_set_cycle - block_end_cycle[3]));
+        wait_cycles(3 * BLOCK_PERIOD + OUTPUT_LATENCY);
+        wait_state(STATE_IDLE, 4000, "ENABLE dip between blocks, end of burst");
+        check_output_blocks("ENABLE dip between blocks 3 and 4", first_start, 7);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1299,6 +1456,63 @@ module fdc_top_tb;
         wait_state(STATE_IDLE, 4000, "after BIST");
         check_sticky_clear("after BIST");
         check_weights(u_scenario.outputs_before(5) - 1, "after BIST");
+
+        run_mbist_stopped_tck();
+    endtask
+
+    // The start is taken on the entry edge into Run-Test/Idle, so BIST must
+    // run with tck held at 0 from the falling edge after that edge.
+    task automatic run_mbist_stopped_tck();
+        logic [3:0]  captured;
+        logic [63:0] data_out;
+        logic [31:0] status;
+        int          state;
+        int          previous;
+        longint      entered;
+        longint      first_mbist;
+
+        reg_write(ADDR_CTRL, u_scenario.ctrl_for(0));
+        wait_state(STATE_IDLE, 200, "IDLE before the stopped-tck BIST");
+        u_jtag.shift_ir_stop(IR_BIST_START, captured);
+        entered     = cycle_now();
+        first_mbist = -1;
+        previous    = STATE_IDLE;
+
+        // STATE may only step from IDLE to MBIST and on to OFF
+        while (cycle_now() - entered < BIST_STOPPED_CYCLES) begin
+            read_status(state, status);
+            if (state == STATE_MBIST && first_mbist < 0) begin
+                first_mbist = cycle_now() - entered;
+            end
+            if (state != previous && !(previous == STATE_IDLE && state == STATE_MBIST)
+                && !(previous == STATE_MBIST && state == STATE_OFF)) begin
+                fail($sformatf("tck stopped in Run-Test/Idle: STATE %0d after %0d", state, previous));
+            end
+            previous = state;
+            wait_hclk(8);
+        end
+        note($sformatf("tck stopped in Run-Test/Idle: MBIST first read %0d clk cycles after the entry edge, STATE %0d after %0d",
+                       first_mbist, state, BIST_STOPPED_CYCLES));
+        if (first_mbist < 0) begin
+            fail($sformatf("tck stopped in Run-Test/Idle: STATE never read MBIST in %0d clk cycles", BIST_STOPPED_CYCLES));
+        end
+        if (state != STATE_OFF || status[3]) begin
+            fail($sformatf("tck stopped in Run-Test/Idle: STATUS 0x%08h after %0d clk cycles, expected OFF and not LOADED",
+                           status, BIST_STOPPED_CYCLES));
+        end
+
+        // Every done bit is set by now. Leaving Run-Test/Idle starts nothing.
+        u_jtag.start_clock();
+        u_jtag.shift_ir(IR_BIST_STATUS, captured);
+        u_jtag.shift_dr(40, 64'h0, data_out);
+        note($sformatf("tck stopped in Run-Test/Idle: status 0x%010h", data_out[39:0]));
+        if (data_out[19:0] != 20'hfffff) begin
+            fail($sformatf("tck stopped in Run-Test/Idle: BIST done bits 0x%05h %0d clk cycles after the entry edge",
+                           data_out[19:0], cycle_now() - entered));
+        end
+        if (data_out[39:20] != 20'h0) begin
+            fail($sformatf("tck stopped in Run-Test/Idle: BIST fail bits 0x%05h", data_out[39:20]));
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -1394,6 +1608,65 @@ module fdc_top_tb;
         wait_outputs("after resets");
         wait_state(STATE_IDLE, 4000, "after resets");
         check_weights(u_scenario.outputs_before(6) - 1, "after resets");
+
+        run_hresetn_draining();
+    endtask
+
+    // hresetn while a finished burst drains in DUAL. The STATUS read offered
+    // as the pin rises, and every one after it, must show the clk domain's
+    // state and LOADED, never the cleared views of the hclk side.
+    task automatic run_hresetn_draining();
+        logic [31:0] status;
+        int          state;
+        int          previous;
+        int          reads;
+        longint      released;
+
+        reg_write(ADDR_CTRL, u_scenario.ctrl_for(0));
+        wait_state(STATE_IDLE, 200, "IDLE before hresetn in the drain");
+        u_monitor.compare = 1'b0;
+        stream(0, 4);
+        wait_cycles(100);
+        read_status(state, status);
+        if (state != STATE_DUAL || !status[3]) begin
+            fail($sformatf("hresetn in the drain: STATUS 0x%08h before the reset, expected DUAL and LOADED", status));
+        end
+
+        fork
+            pulse_hresetn(HRESETN_MIN_NS);
+            begin
+                #(HRESETN_MIN_NS - 2.0);
+                read_status(state, status);
+            end
+        join
+        released = cycle_now();
+        previous = STATE_DUAL;
+        reads    = 0;
+        while (1) begin
+            if (state != previous && !(previous == STATE_DUAL && state == STATE_OFF)) begin
+                fail($sformatf("hresetn in the drain: read %0d after the reset gives STATUS 0x%08h after STATE %0d",
+                               reads, status, previous));
+            end
+            if (!status[3]) begin
+                fail($sformatf("hresetn in the drain: read %0d after the reset gives STATUS 0x%08h, LOADED clear",
+                               reads, status));
+            end
+            if (reads == 0 && state != STATE_DUAL) begin
+                fail($sformatf("hresetn in the drain: first read after the reset gives STATUS 0x%08h, expected DUAL",
+                               status));
+            end
+            previous = state;
+            reads    = reads + 1;
+            if ((state == STATE_OFF && status[3]) || cycle_now() - released > 4 * BLOCK_PERIOD + OUTPUT_LATENCY) begin
+                break;
+            end
+            read_status(state, status);
+        end
+        note($sformatf("hresetn in the drain: %0d STATUS reads, STATE %0d after %0d clk cycles", reads, state,
+                       cycle_now() - released));
+        if (state != STATE_OFF) begin
+            fail($sformatf("hresetn in the drain: STATE %0d, expected OFF once drained", state));
+        end
     endtask
 
     task automatic trst_during_traffic(input int sample);
@@ -1546,6 +1819,141 @@ module fdc_top_tb;
         wait_outputs("after all resets");
         wait_state(STATE_IDLE, 4000, "after all resets");
         check_weights(u_scenario.outputs_before(5) - 1, "after all resets");
+
+        run_refusal_reset();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // rst_n while a refused weight write crosses back
+    // ------------------------------------------------------------------------
+
+    task automatic rst_n_after_address(input logic [11:0] address, input real delay_ns);
+        @(posedge hclk iff (ahb_hsel && ahb_htrans == 2'b10 && ahb_haddr == address && ahb_hreadyout));
+        #(delay_ns);
+        pulse_rst_n(RST_N_MIN_NS);
+    endtask
+
+    // A weight write 1 to 3 cycles after the CTRL write that leaves LOAD
+    // reaches the clk domain after the state has changed and is refused
+    // there. The refusal is not visible at the ports, so rst_n is swept
+    // across the whole crossing. OKAY is legal only for a write that landed.
+    task automatic run_refusal_reset();
+        logic [31:0] current [2];
+        logic [31:0] written;
+        logic [31:0] value;
+        logic [31:0] rdata_ctrl;
+        logic [31:0] rdata;
+        logic        error_ctrl;
+        logic        error;
+        logic        high;
+        int          bin;
+        int          okay;
+        int          refused;
+
+        bin     = 201;
+        okay    = 0;
+        refused = 0;
+        reg_write(ADDR_CTRL, CTRL_LOAD);
+        wait_state(STATE_LOAD, 200, "LOAD before the refusal sweep");
+        reg_read(weight_address(bin, 1'b0), current[0]);
+        reg_read(weight_address(bin, 1'b1), current[1]);
+
+        // WEIGHT_LO and WEIGHT_HI take turns
+        for (int spacing = 1; spacing <= 3; spacing++) begin
+            for (int delay = REFUSAL_DELAY_FIRST; delay <= REFUSAL_DELAY_LAST; delay += REFUSAL_DELAY_STEP) begin
+                high    = 1'((delay / REFUSAL_DELAY_STEP) % 2);
+                written = random_next();
+                ahb_lock();
+                fork
+                    u_ahb.pair_spaced(1'b1, ADDR_CTRL, CTRL_ENABLE, 1'b1, weight_address(bin, high), written, spacing,
+                                      rdata_ctrl, error_ctrl, rdata, error);
+                    rst_n_after_address(weight_address(bin, high), real'(delay));
+                join
+                if (u_ahb.last_timeout) begin
+                    fail($sformatf("refusal sweep, spacing %0d, rst_n at %0d ns: write never ended", spacing, delay));
+                end
+                if (u_ahb.last_error_shape) begin
+                    fail($sformatf("refusal sweep, spacing %0d, rst_n at %0d ns: ERROR response not two cycles long",
+                                   spacing, delay));
+                end
+                ahb_unlock();
+                if (error_ctrl) begin
+                    fail($sformatf("refusal sweep, spacing %0d: CTRL write refused", spacing));
+                end
+
+                // Read the bin back through LOAD
+                wait_cycles(4);
+                reg_write(ADDR_CTRL, CTRL_LOAD);
+                wait_state(STATE_LOAD, 200, "LOAD after the refusal");
+                reg_read(weight_address(bin, high), value);
+                if (!error && value != written) begin
+                    fail($sformatf("refusal sweep, spacing %0d, rst_n at %0d ns: write ended OKAY, bin %0d holds 0x%08h, not 0x%08h",
+                                   spacing, delay, bin, value, written));
+                end else if (value != current[high] && value != written) begin
+                    fail($sformatf("refusal sweep, spacing %0d, rst_n at %0d ns: bin %0d holds 0x%08h, expected 0x%08h or 0x%08h",
+                                   spacing, delay, bin, value, current[high], written));
+                end
+                current[high] = value;
+                okay    = okay + int'(!error);
+                refused = refused + int'(error);
+            end
+        end
+        note($sformatf("refusal sweep: %0d writes ended OKAY, %0d with ERROR", okay, refused));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Counter saturation
+    // ------------------------------------------------------------------------
+
+    // Lone smp_start samples every 60 cycles keep the burst open without a
+    // complete block, so the loop of block 3 and the sym_start interval
+    // before block 4 both pass 65,535 cycles.
+    task automatic run_counter_saturation();
+        logic [31:0] loop_max;
+        logic [31:0] block_max;
+        longint      gap_start;
+        int          lone;
+        int          first_start;
+        int          interval;
+
+        u_scenario.load("workload");
+        start_scenario();
+        u_monitor.compare = 1'b0;
+        first_start = u_monitor.start_cycles.size();
+
+        send_blocks(4, -1, 0);
+        gap_start = cycle_now();
+        lone      = 0;
+        while (cycle_now() - gap_start < SATURATION_GAP) begin
+            send_sample(4 * 128, LONE_SPACING, 1'b1);
+            lone = lone + 1;
+        end
+        for (int i = 0; i < 2 * 128; i++) begin
+            send_sample(4 * 128 + i, (i == 0) ? LONE_SPACING : SAMPLE_SPACING, i % 128 == 0);
+        end
+        wait_cycles(3 * BLOCK_PERIOD + OUTPUT_LATENCY);
+        wait_state(STATE_IDLE, 4000, "counter saturation end of burst");
+
+        interval = 0;
+        for (int i = first_start + 1; i < u_monitor.start_cycles.size(); i++) begin
+            if (int'(u_monitor.start_cycles[i] - u_monitor.start_cycles[i - 1]) > interval) begin
+                interval = int'(u_monitor.start_cycles[i] - u_monitor.start_cycles[i - 1]);
+            end
+        end
+        reg_read(ADDR_LOOP_MAX, loop_max);
+        reg_read(ADDR_BLOCK_MAX, block_max);
+        note($sformatf("counter saturation: %0d lone samples, %0d output blocks, largest sym_start interval %0d, LOOP_MAX %0d, BLOCK_MAX %0d",
+                       lone, u_monitor.start_cycles.size() - first_start, interval, loop_max, block_max));
+        if (u_monitor.start_cycles.size() - first_start != 5 || interval <= COUNTER_LIMIT) begin
+            fail($sformatf("counter saturation: %0d output blocks and a largest interval of %0d, expected 5 and over %0d",
+                           u_monitor.start_cycles.size() - first_start, interval, COUNTER_LIMIT));
+        end
+        if (loop_max != 32'(COUNTER_LIMIT)) begin
+            fail($sformatf("counter saturation: LOOP_MAX %0d, expected %0d", loop_max, COUNTER_LIMIT));
+        end
+        if (block_max != 32'(COUNTER_LIMIT)) begin
+            fail($sformatf("counter saturation: BLOCK_MAX %0d, expected %0d", block_max, COUNTER_LIMIT));
+        end
     endtask
 
     // ========================================================================
@@ -1594,6 +2002,7 @@ module fdc_top_tb;
             "mbist":          run_mbist();
             "load":           run_load();
             "framing":        run_framing();
+            "counter_saturation": run_counter_saturation();
             "long":           run_scenario("workload_long", 1'b1);
             default:          fail($sformatf("unknown test %s", test_name));
         endcase

@@ -29,7 +29,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 TOP_RUNS    := "+test=workload" "+test=single_branch" "+test=idle" "+test=modulation" \
                "+test=mode_change +case=fade +seed=1" "+test=mode_change +case=modes +seed=2" \
                "+test=resets +seed=3" "+test=reset_crossing +seed=4" "+test=ahb_weights +seed=5" \
-               "+test=mbist" "+test=load" "+test=framing"
+               "+test=mbist" "+test=load" "+test=framing" "+test=counter_saturation"
 ENGINE_RUNS := "+test=workload" "+test=forward" "+test=inverse" "+test=patterns" \
                "+test=release +seed=1" "+test=release +seed=2" "+test=bist"
 FAULT_RUNS  := "+test=bist_faults"
