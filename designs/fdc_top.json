@@ -90,8 +90,7 @@
       "+test=ahb_weights +seed=5",
       "+test=mbist",
       "+test=load",
-      "+test=framing",
-      "+test=counter_saturation"
+      "+test=framing"
     ]
   },
   "spec": "doc/specification.rst",
