@@ -1,16 +1,16 @@
 name,figure,value
-fdc_engine,cell_area_um2,426827
+fdc_engine,cell_area_um2,403613
 fdc_engine,core_area_um2,1.10091e+06
 fdc_engine,die_area_um2,1.11042e+06
 fdc_engine,excepted_endpoints,0
 fdc_engine,exceptions,5
-fdc_engine,hold_slack_ns,0.080303
+fdc_engine,hold_slack_ns,0.080873
 fdc_engine,period_ns,7.5
-fdc_engine,power_mw,30.8169
-fdc_engine,setup_slack_ns,0.20748
-fdc_engine,synth_cells,32026
-fdc_engine,timed_endpoints,14461
-fdc_engine,wire_length_um,1.41728e+06
+fdc_engine,power_mw,30.6294
+fdc_engine,setup_slack_ns,0.142609
+fdc_engine,synth_cells,32776
+fdc_engine,timed_endpoints,14503
+fdc_engine,wire_length_um,1.4453e+06
 fdc_top,bench_block_cycles,640
 fdc_top,bench_loop_cycles,2333
 fdc_top,bench_slow_loop_cycles,2450
