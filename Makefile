@@ -14,9 +14,10 @@ all: test
 # Test command of the README
 # -----------------------------------------------------------------------------
 
-# The model checks count as one test, every bench run as one and the
-# weight bank's reset structure as one. A bench that fails to build counts
-# as a failure even though it printed no run.
+# The model checks count as one test, every bench run as one, and the
+# weight bank's reset structure and the engine's gate-enable flags one
+# each. A bench that fails to build counts as a failure even though it
+# printed no run.
 test:
 	@mkdir -p build
 	@passed=0; failed=0; \
@@ -34,6 +35,11 @@ test:
 	    passed=$$((passed + 1)); echo "pass  weight bank reset structure"; \
 	else \
 	    failed=$$((failed + 1)); echo "FAIL  weight bank reset structure"; tail -20 build/test_weight_reset.log; \
+	fi; \
+	if $(MAKE) --no-print-directory check-gate-enable > build/test_gate_enable.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass  engine gate-enable flags"; \
+	else \
+	    failed=$$((failed + 1)); echo "FAIL  engine gate-enable flags"; tail -20 build/test_gate_enable.log; \
 	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

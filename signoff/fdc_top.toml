@@ -104,9 +104,9 @@ reason = "request fields held in hclk and loaded in clk only once the synchroniz
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_registers.channel_data", "u_registers.channel_error"]
-to     = ["u_registers.result_data", "u_registers.bus_state"]
-reason = "result word and error flag held in clk and taken in hclk only once the synchronized channel state reads done"
+from   = ["u_registers.channel_data"]
+to     = ["u_registers.result_data"]
+reason = "result word held in clk and taken in hclk only once the synchronized channel state reads done; the access's result travels in the Gray-coded channel state itself"
 
 # Outside shift the scan inputs carry nothing, because tst_scan_en holds
 # every scan flip-flop on its functional input.
