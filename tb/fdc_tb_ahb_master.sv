@@ -193,4 +193,74 @@ module fdc_tb_ahb_master (
         @(negedge hclk);
     endtask
 
+    // ------------------------------------------------------------------------
+    // Back-to-back reads with a clear on sight
+    // ------------------------------------------------------------------------
+
+    // Reads one zero-wait register in every cycle for the given number of
+    // cycles. When a read shows a bit of mask, the next transfer writes mask
+    // back (W1C) and the one after reads again. seen counts the reads that
+    // show a bit of mask, and returned those among them that directly follow
+    // such a clear. stalled is set if hreadyout ever falls.
+    task automatic read_and_clear(input logic [11:0] address, input logic [31:0] mask, input int cycles,
+                                  output int seen, output int returned, output logic stalled);
+        logic current_write;
+        logic current_after_clear;
+        logic next_write;
+
+        seen                = 0;
+        returned            = 0;
+        stalled             = 1'b0;
+        current_write       = 1'b0;
+        current_after_clear = 1'b0;
+
+        @(negedge hclk);
+        hsel   = 1'b1;
+        haddr  = address;
+        htrans = TRANS_NONSEQ;
+        hwrite = 1'b0;
+        hsize  = 3'b010;
+        while (!hreadyout) begin
+            @(negedge hclk);
+        end
+
+        for (int cycle = 0; cycle < cycles; cycle++) begin
+            @(negedge hclk);
+            if (!hreadyout) begin
+                stalled = 1'b1;
+            end
+
+            // Data phase of the current transfer, address phase of the next
+            next_write = 1'b0;
+            if (current_write) begin
+                hwdata = mask;
+            end else begin
+                hwdata = 32'h0;
+                if ((hrdata & mask) != 32'h0) begin
+                    seen       = seen + 1;
+                    returned   = returned + int'(current_after_clear);
+                    next_write = 1'b1;
+                end
+            end
+            if (cycle == cycles - 1 && !next_write) begin
+                hsel   = 1'b0;
+                htrans = TRANS_IDLE;
+            end
+            hwrite              = next_write;
+            current_after_clear = current_write;
+            current_write       = next_write;
+        end
+
+        // A clear still in flight ends its data phase here
+        if (htrans != TRANS_IDLE) begin
+            @(negedge hclk);
+            hsel   = 1'b0;
+            htrans = TRANS_IDLE;
+            hwrite = 1'b0;
+            hwdata = current_write ? mask : 32'h0;
+        end
+        @(negedge hclk);
+        hwdata = 32'h0;
+    endtask
+
 endmodule

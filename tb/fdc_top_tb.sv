@@ -999,6 +999,70 @@ module fdc_top_tb;
 
         // Legal traffic slower than the schedule
         run_scenario("workload_slow", 1'b0);
+
+        run_underrun_clear();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // UNDERRUN cleared as soon as it is seen
+    // ------------------------------------------------------------------------
+
+    localparam int UNDERRUN_FAST_SAMPLES = 40;
+    localparam int UNDERRUN_POLL_HCLK    = 9000;
+
+    // Every second block has its last 40 samples 4 cycles apart, so it ends
+    // 600 cycles after the previous one. Its sweep then starts 71 cycles
+    // after the inverse transform of the previous block, and the Y writes
+    // that win port A stretch pass 1 of that transform past the end of the
+    // sweep, so the inverse transform waits for its engine and UNDERRUN is
+    // set. One handshake sets the bit once, and the next one cannot follow
+    // within two hclk cycles, so a read right after the clear reads it clear.
+    task automatic run_underrun_clear();
+        int          seen;
+        int          returned;
+        logic        stalled;
+        int          state;
+        logic [31:0] status;
+        int          gap;
+
+        u_scenario.load("workload");
+        start_scenario();
+        expect_outputs(u_scenario.input_blocks);
+        fork
+            begin
+                ahb_lock();
+                u_ahb.read_and_clear(ADDR_STATUS, 32'h0000_0800, UNDERRUN_POLL_HCLK, seen, returned, stalled);
+                ahb_unlock();
+            end
+            for (int i = 0; i < u_scenario.samples; i++) begin
+                if (i == 0) begin
+                    gap = 16;
+                end else if ((i / 128) % 2 == 1 && i % 128 >= 128 - UNDERRUN_FAST_SAMPLES) begin
+                    gap = SAMPLE_SPACING - 1;
+                end else begin
+                    gap = SAMPLE_SPACING;
+                end
+                send_sample(i, gap, i % 128 == 0);
+            end
+        join
+        wait_outputs("underrun");
+        wait_state(STATE_IDLE, 4000, "underrun end of burst");
+
+        note($sformatf("underrun: %0d reads showed UNDERRUN, %0d of them right after its clear", seen, returned));
+        if (stalled) begin
+            fail("underrun: a STATUS access was not zero-wait");
+        end
+        if (seen == 0) begin
+            fail("underrun: UNDERRUN never seen at a block interval of 600 cycles, so its clear went unchecked");
+        end
+        if (returned != 0) begin
+            fail($sformatf("underrun: UNDERRUN read set right after its W1C clear in %0d of %0d cases", returned, seen));
+        end
+        read_status(state, status);
+        if (!status[9]) begin
+            fail("underrun: OVERRUN clear after samples 4 cycles apart");
+        end
+        reg_write(ADDR_STATUS, 32'h0000_0f00);
     endtask
 
     // ------------------------------------------------------------------------
