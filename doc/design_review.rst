@@ -23,15 +23,16 @@ the loop budget and the bank clock pins in BIST and found no fault in
 those cases, two (C-12, C-13) from the work on that structure, one
 (C-14) from the top's local ECO rounds on it, one (C-15) from the
 release run of 1.1, one (C-16) from running a tree stage again from
-the release run's placement, and one (C-17) from the second release run
-of 1.1. The status column gives the result of the test or
-run named in the row, from make test for the bench runs and from the
-release run named in the row (release_1_0, commit 4e11b5b, or
-release_1_1, commit 1ecf315, or release_1_1b) for sign-off and the project's own checks on
-the layout, or from the run it names, or says that it has not been run.
+the release run's placement, one (C-17) from the second release run
+of 1.1, and one (C-18) from directed simulations at the ports after it.
+The status column gives the result of the test or run named in the row,
+from make test for the bench runs and from the run named in the row
+(release_1_0, commit 4e11b5b, release_1_1, commit 1ecf315, release_1_1b,
+or the development run rtl_fix_1) for sign-off and the project's own
+checks on the layout, or says that it has not been run.
 
 The findings are listed below. The top bench runs are named by their test
-argument (+test=NAME), and the twelve top runs and the engine runs are
+argument (+test=NAME), and the thirteen top runs and the engine runs are
 those of make test.
 
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
@@ -53,17 +54,17 @@ those of make test.
 |      | T0 and the window was            |          |                                  | Sequencer assertion that no ctl_start  |                              |
 |      | overwritten before it was read.  |          |                                  | reaches a busy engine.                 |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
-| DR-3 | A zero shifted through the       | blocking | Each reset synchronizer passes   | Scan shift simulation (make            | passing. Release run         |
-|      | second stage of the rst_n        |          | its pin straight through while   | check-scan-shift) on the final         | release_1_0: make            |
-|      | synchronizer reset every         |          | tst_mode is high, and the tester | netlists of both levels: every chain   | check-scan-shift on the      |
-|      | clk-domain flip-flop and cleared |          | holds the reset pins deasserted. | shifted with 0011, all-zero and        | 10_eco netlists, 12 top      |
-|      | the chains mid-shift, and        |          |                                  | all-one patterns, and every reset net  | chains (921 flip-flops on    |
-|      | likewise for hclk and tck.       |          |                                  | that reaches a scan flip-flop probed   | each of the eight chains     |
-|      |                                  |          |                                  | while each reset pin is asserted and   | through the engines, then    |
-|      |                                  |          |                                  | released with tst_mode high. The top   | 1,652, 1,651, 165 and 143)   |
-|      |                                  |          |                                  | assertion that each internal reset     | and 432 reset nets with none |
-|      |                                  |          |                                  | equals its pin is still not exercised  | wrong, engine chains 921 and |
-|      |                                  |          |                                  | by a bench run.                        | 921.                         |
+| DR-3 | A zero shifted through the       | blocking | Each reset synchronizer passes   | Scan shift simulation (make            | passing. Run rtl_fix_1: make |
+|      | second stage of the rst_n        |          | its pin straight through while   | check-scan-shift) on the final         | check-scan-shift on the      |
+|      | synchronizer reset every         |          | tst_mode is high, and the tester | netlists of both levels: every chain   | 10_eco netlists, 12 top      |
+|      | clk-domain flip-flop and cleared |          | holds the reset pins deasserted. | shifted with 0011, all-zero and        | chains (923 and 919          |
+|      | the chains mid-shift, and        |          |                                  | all-one patterns, and every reset net  | flip-flops on the eight      |
+|      | likewise for hclk and tck.       |          |                                  | that reaches a scan flip-flop probed   | chains through the engines,  |
+|      |                                  |          |                                  | while each reset pin is asserted and   | then 1,661, 1,660, 167 and   |
+|      |                                  |          |                                  | released with tst_mode high. The top   | 143) and 403 reset nets with |
+|      |                                  |          |                                  | assertion that each internal reset     | none wrong, engine chains    |
+|      |                                  |          |                                  | equals its pin is still not exercised  | 923 and 919.                 |
+|      |                                  |          |                                  | by a bench run.                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
 | DR-4 | A pass input with x[32] =        | major    | Each pass input is rescaled by 0 | Engine bench patterns (that pattern,   | passing                      |
 |      | -x[160] = 8,191(1+j) and x[96] = |          | to 3 bits to a peak below 2^12,  | forward and inverse), forward, inverse |                              |
@@ -498,22 +499,22 @@ The findings are listed below.
 |      | with later commits, so a build's |          |                                  |                                        |                              |
 |      | tree depended on where it ran.   |          |                                  |                                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
-| C-17 | In the second release run of 1.1 | major    | At the top only: the ECO rounds' | The release run release_1_1b,          | open: with the fixes the top |
-|      | (release_1_1b) the top's ECO     |          | setup repairs run with           | continued in its build folder after    | reached 10_eco and its       |
-|      | rounds stopped four times on     |          | -skip_pin_swap (27c2a30,         | each fix (runs/release_1_1b.rst); the  | sign-off, where electrical   |
-|      | nets that keep_diode_nets holds  |          | 3992cb5), the workaround that    | freeing, holding and the antenna       | fails on 34 pins (2.813 ns   |
-|      | dont_touch for the repairs,      |          | the OpenROAD issue               | wrapper were also tried on its 7_eco   | against 2.507 ns) of the     |
-|      | since their diodes alone put     |          | "repair_timing / SwapPinsMove    | database.                              | scan-enable net net29321,    |
-|      | them over the fanout limit: the  |          | violates dont_touch net          |                                        | held since 8_eco for its 25  |
-|      | setup repair's pin swap move     |          | protection and crashes with      |                                        | diodes: the local rounds'    |
-|      | disconnected a pin of one        |          | ODB-0372" gives for the same     |                                        | slew edits free only the     |
-|      | (ODB-0372, 7_eco); the clock     |          | fault; the clock edits of 8_eco, |                                        | nets that their own round    |
-|      | sink mend connected a buffer to  |          | the mend of 9_eco and every      |                                        | held, and passed it by.      |
-|      | a held clock net, twice          |          | antenna repair of 8_eco to       |                                        | Those edits must free every  |
-|      | (ODB-0373, 8_eco: the flag stays |          | 10_eco free each held net with a |                                        | diode-held net. The fixes    |
-|      | in the database, so a net held   |          | diode on it and hold it again    |                                        | ran only in this run, 7_eco  |
-|      | by 7_eco was not in 8_eco's      |          | after                            |                                        | and 9_eco kept as made at    |
-|      | list); and the third antenna     |          | (flow/fdc_top/diode_hold.tcl;    |                                        | the last two continuations.  |
+| C-17 | In the second release run of 1.1 | major    | At the top only: the ECO rounds' | The release run release_1_1b,          | passing in rtl_fix_1: the    |
+|      | (release_1_1b) the top's ECO     |          | setup repairs run with           | continued in its build folder after    | local rounds' flow-mode      |
+|      | rounds stopped four times on     |          | -skip_pin_swap (27c2a30,         | each fix (runs/release_1_1b.rst); the  | edits (5aa6386) and antenna  |
+|      | nets that keep_diode_nets holds  |          | 3992cb5), the workaround that    | freeing, holding and the antenna       | repair at both levels        |
+|      | dont_touch for the repairs,      |          | the OpenROAD issue               | wrapper were also tried on its 7_eco   | (b147ec0) free every         |
+|      | since their diodes alone put     |          | "repair_timing / SwapPinsMove    | database.                              | diode-held net and hold it   |
+|      | them over the fanout limit: the  |          | violates dont_touch net          |                                        | again after. The engine's    |
+|      | setup repair's pin swap move     |          | protection and crashes with      |                                        | first ECO round had stopped  |
+|      | disconnected a pin of one        |          | ODB-0372" gives for the same     |                                        | once more (ODB-0373 at       |
+|      | (ODB-0372, 7_eco); the clock     |          | fault; the clock edits of 8_eco, |                                        | net4537, antenna repair)     |
+|      | sink mend connected a buffer to  |          | the mend of 9_eco and every      |                                        | before b147ec0. The top's    |
+|      | a held clock net, twice          |          | antenna repair of 8_eco to       |                                        | rounds ran without a stop    |
+|      | (ODB-0373, 8_eco: the flag stays |          | 10_eco free each held net with a |                                        | and its electrical check     |
+|      | in the database, so a net held   |          | diode on it and hold it again    |                                        | passes. The local round's    |
+|      | by 7_eco was not in 8_eco's      |          | after                            |                                        | setup repair still stops on  |
+|      | list); and the third antenna     |          | (flow/fdc_top/diode_hold.tcl;    |                                        | RSZ-0074 (row C-18).         |
 |      | round put a diode on a held net  |          | a64c83b, e91564d, 2a1a79c). The  |                                        |                              |
 |      | (ODB-0373, end of 8_eco). No     |          | engine's rounds are unchanged.   |                                        |                              |
 |      | development run had met them:    |          | Without pin swaps, the top's     |                                        |                              |
@@ -522,4 +523,26 @@ The findings are listed below.
 |      |                                  |          | where it stopped, with a log     |                                        |                              |
 |      |                                  |          | line, as the second load repair  |                                        |                              |
 |      |                                  |          | already was (817bb65).           |                                        |                              |
++------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
+| C-18 | Directed runs at the ports after | major    | The TAP raises the start request | Engine bench release, seeds 1 and 2,   | passing in make test. Laid   |
+|      | the second release run of 1.1    |          | from the next state at the entry | on both engine builds; top runs mbist, | out in rtl_fix_1: the engine |
+|      | found seven faults: BIST_START   |          | edge. The engine registers a     | framing, counter_saturation, resets    | passes sign-off; the top     |
+|      | not taken when tck stops at 0    |          | release only with out_ready      | and reset_crossing; make               | fails setup (-1.025 ns) and  |
+|      | after the edge that enters       |          | high. The burst ends when        | check-weight-reset (no register that   | hold (-0.023 ns) and one     |
+|      | Run-Test/Idle; the engine taking |          | acceptance is withdrawn. Loop    | reaches the weight bank's functional   | clock pin's slew, for causes |
+|      | ctl_release while out_ready is   |          | and sweep counts saturate on a   | pins through logic has an asynchronous | in the ECO rounds, so the    |
+|      | low and losing the waiting       |          | wider time base. The STATE and   | clear). Each failed on the RTL before  | layout part is open          |
+|      | spectrum; ENABLE cleared for     |          | LOADED views take no hresetn.    | its mend (23 passed, 10 failed). The   | (signoff/pending). A running |
+|      | under 64 cycles leaving the      |          | The weight sweep takes rst_n     | layout run rtl_fix_1.                  | sweep still completes its    |
+|      | burst open, so a block from a    |          | through fdc_reset_retime and     |                                        | writes in the two or three   |
+|      | broken window was output;        |          | uses it synchronously. The       |                                        | clk edges before its own     |
+|      | LOOP_MAX wrapping at 65,536; the |          | access's result travels in a     |                                        | reset asserts, with inputs   |
+|      | first STATUS read after hresetn  |          | three-bit Gray-coded channel     |                                        | from logic that rst_n may    |
+|      | showing OFF and LOADED 0; rst_n  |          | state (61500e1, 11acbb9,         |                                        | already have cleared; this   |
+|      | clearing the weight bank's       |          | 6328c44).                        |                                        | is not tested.               |
+|      | address and mask between clk     |          |                                  |                                        |                              |
+|      | edges, inside the SRAM's hold    |          |                                  |                                        |                              |
+|      | window; and rst_n while a        |          |                                  |                                        |                              |
+|      | refusal crosses back turning it  |          |                                  |                                        |                              |
+|      | into OKAY.                       |          |                                  |                                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+

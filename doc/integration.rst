@@ -364,13 +364,13 @@ make check-scan-shift traces them on the final netlists, are listed below.
 +-----------+---------------------+-------+--------------------------------+
 | Chains    | Pins                | Clock | Flip-flops                     |
 +===========+=====================+=======+================================+
-| 0 to 7    | tst_scan_in[7:0],   | clk   | 921 each, two chains through   |
-|           | tst_scan_out[7:0]   |       | each engine                    |
+| 0 to 7    | tst_scan_in[7:0],   | clk   | 923 on even and 919 on odd     |
+|           | tst_scan_out[7:0]   |       | chains, two in each engine     |
 +-----------+---------------------+-------+--------------------------------+
-| 8 and 9   | tst_scan_in[9:8],   | clk   | 1,652 and 1,651                |
+| 8 and 9   | tst_scan_in[9:8],   | clk   | 1,661 and 1,660                |
 |           | tst_scan_out[9:8]   |       |                                |
 +-----------+---------------------+-------+--------------------------------+
-| 10        | tst_scan_in[10],    | hclk  | 165                            |
+| 10        | tst_scan_in[10],    | hclk  | 167                            |
 |           | tst_scan_out[10]    |       |                                |
 +-----------+---------------------+-------+--------------------------------+
 | 11        | tst_scan_in[11],    | tck   | 143, the last one on the       |

@@ -59,42 +59,47 @@ block's mode.
 
 fdc_top contains the units listed below. Each is one module in its own file.
 
-+--------------------+--------------------+-------------------------------------------------------------+
-| Instance           | Module             | Function                                                    |
-+====================+====================+=============================================================+
-| u_sample_in        | fdc_sample_in      | framing by smp_start, tag capture, window writes to         |
-|                    |                    | u_eng_xa and u_eng_xb                                       |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_eng_xa, u_eng_xb | fdc_engine         | branch transforms, overlap-save windows                     |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_weight_sweep     | fdc_weight_sweep   | weight bank read, update, combine and write-back at one     |
-|                    |                    | access per cycle                                            |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_products         | fdc_sweep_products | complex multipliers shared by update and combine            |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_update           | fdc_update         | update from E(n-3) and X(n-3), step exponent tracking, fade |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_combine          | fdc_combine        | Y = W_A X_A + W_B X_B, written to u_eng_ifft in natural bin |
-|                    |                    | order                                                       |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_spectrum_delay   | fdc_spectrum_delay | three delay banks holding X_A and X_B of blocks n-1 to n-3  |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_eng_ifft         | fdc_engine         | inverse transform of Y                                      |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_slicer           | fdc_slicer         | soft symbols, decision and error scaling per tag            |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_eng_err          | fdc_engine         | error transform, zero-padded window                         |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_sequencer        | fdc_sequencer      | block schedule, tag and mode pipeline, engine control,      |
-|                    |                    | states, clock enables, counters                             |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_registers        | fdc_registers      | AHB-Lite slave, control and status, clock-domain crossings  |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_tap              | fdc_tap            | IEEE 1149.1 test access port                                |
-+--------------------+--------------------+-------------------------------------------------------------+
-| u_mbist            | fdc_mbist          | March C- on the top SRAMs, start and collection of the      |
-|                    |                    | engines' BIST                                               |
-+--------------------+--------------------+-------------------------------------------------------------+
++---------------------------------+--------------------+--------+-------------+------------+
+| Unit                            | Module             | Cells  | Logic cells | Area (um2) |
++=================================+====================+========+=============+============+
+| u_weight_sweep                  | fdc_weight_sweep   | 24,296 | 19,706      | 284,977    |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_weight_sweep.u_products       | fdc_sweep_products | 16,056 | 12,909      | 175,877    |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_weight_sweep.u_update         | fdc_update         | 4,347  | 3,482       | 46,329     |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_weight_sweep.u_combine        | fdc_combine        | 1,918  | 1,680       | 21,139     |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_weight_sweep.u_spectrum_delay | fdc_spectrum_delay | 722    | 675         | 18,830     |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_slicer                        | fdc_slicer         | 10,049 | 8,073       | 108,884    |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_sequencer                     | fdc_sequencer      | 2,768  | 2,328       | 49,467     |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_mbist                         | fdc_mbist          | 1,047  | 838         | 22,994     |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_registers                     | fdc_registers      | 748    | 652         | 18,994     |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_registers.u_*_sync (4)        | fdc_event_sync     | 76     | 64          | 1,981      |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_tap                           | fdc_tap            | 504    | 435         | 10,094     |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_sample_in                     | fdc_sample_in      | 371    | 272         | 10,768     |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_rst_* (3)                     | fdc_reset_sync     | 21     | 15          | 435        |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_sram_* (4)                    | fdc_sram_1p_256x64 | 12     | 0           | 87         |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_rst_sweep                     | fdc_reset_retime   | 7      | 5           | 145        |
++---------------------------------+--------------------+--------+-------------+------------+
+| u_cg_* (4)                      | fdc_clock_gate     | 4      | 4           | 123        |
++---------------------------------+--------------------+--------+-------------+------------+
+| fdc_top, own logic              | fdc_top            | 10     | 2           | 76         |
++---------------------------------+--------------------+--------+-------------+------------+
+| total, hierarchy kept           |                    | 39,837 | 32,330      | 507,045    |
++---------------------------------+--------------------+--------+-------------+------------+
+| total, flat netlist             |                    | 41,205 | 28,159      | 523,104    |
++---------------------------------+--------------------+--------+-------------+------------+
 
 u_spectrum_delay, u_products, u_update and u_combine sit inside
 u_weight_sweep, and fdc_registers uses fdc_event_sync for its sticky events. The top
@@ -138,16 +143,16 @@ standard-cell areas in the slow-corner Liberty.
 | Level      | Planned | Synthesized | Logic  | Cell area  | Placed       | Final        |
 |            |         | cells       | cells  | (um2)      | (3_place)    | (10_eco)     |
 +============+=========+=============+========+============+==============+==============+
-| fdc_engine | 17,000  | 32,026      | 21,326 | 404,615    | 33,358       | 34,882       |
+| fdc_engine | 17,000  | 32,776      | 21,681 | 417,297    | 29,776       | 30,830       |
 +------------+---------+-------------+--------+------------+--------------+--------------+
-| fdc_top    | 16,000  | 41,322      | 28,267 | 531,339    | 41,364       | 45,556       |
+| fdc_top    | 16,000  | 41,205      | 28,159 | 523,104    | 42,044       | 46,596       |
 +------------+---------+-------------+--------+------------+--------------+--------------+
 
-All figures are those of the release sources. The synthesized ones come
-from the flow's synthesis report, and the placed and final counts from the
-databases of the release run (runs/release_1_0.rst). With four engines the
-macro holds 185,084 placed cells, and sign-off counts 24,516 logic cells in
-the engine and 32,902 in the top (buffers and ties aside).
+All figures are those of the sources of the run rtl_fix_1
+(runs/rtl_fix_1.rst). The synthesized ones come from the flow's synthesis
+report, and the placed and final counts from the run's databases. With four
+engines the macro holds 169,916 placed cells, and sign-off counts 24,942 logic
+cells in the engine and 32,802 in the top (buffers and ties aside).
 
 The flat netlists give no figure per unit, so the units were sized by a
 second synthesis that keeps the hierarchy (flow/lib/unit_size.tcl), with the
@@ -159,9 +164,9 @@ a row, with their number in parentheses. The engine's units are given below.
 +------------------------------+----------------------+--------+-------------+------------+
 | Unit                         | Module               | Cells  | Logic cells | Area (um2) |
 +==============================+======================+========+=============+============+
-| u_datapath                   | fdc_engine_datapath  | 25,134 | 20,529      | 291,021    |
+| u_datapath                   | fdc_engine_datapath  | 25,051 | 20,490      | 289,981    |
 +------------------------------+----------------------+--------+-------------+------------+
-| u_datapath.u_unit0           | fdc_engine_butterfly | 12,248 | 9,913       | 137,727    |
+| u_datapath.u_unit0           | fdc_engine_butterfly | 12,165 | 9,874       | 136,687    |
 +------------------------------+----------------------+--------+-------------+------------+
 | u_datapath.g_cascade.u_unit1 | fdc_engine_butterfly | 11,368 | 9,273       | 130,094    |
 +------------------------------+----------------------+--------+-------------+------------+
@@ -173,11 +178,11 @@ a row, with their number in parentheses. The engine's units are given below.
 +------------------------------+----------------------+--------+-------------+------------+
 | u_gate_* (3)                 | fdc_clock_gate       | 3      | 3           | 93         |
 +------------------------------+----------------------+--------+-------------+------------+
-| fdc_engine, own logic        | fdc_engine           | 708    | 659         | 20,977     |
+| fdc_engine, own logic        | fdc_engine           | 710    | 660         | 20,990     |
 +------------------------------+----------------------+--------+-------------+------------+
-| total, hierarchy kept        |                      | 27,509 | 22,555      | 335,302    |
+| total, hierarchy kept        |                      | 27,428 | 22,517      | 334,274    |
 +------------------------------+----------------------+--------+-------------+------------+
-| total, flat netlist          |                      | 32,026 | 21,326      | 404,615    |
+| total, flat netlist          |                      | 32,776 | 21,681      | 417,297    |
 +------------------------------+----------------------+--------+-------------+------------+
 
 The top's units are given below, with the engines as black boxes.
@@ -222,20 +227,20 @@ The top's units are given below, with the engines as black boxes.
 | total, flat netlist             |                    | 41,322 | 28,267      | 531,339    |
 +---------------------------------+--------------------+--------+-------------+------------+
 
-The totals with the hierarchy kept are 4,517 cells below the flat netlist
-in the engine and 1,546 at the top, but they hold more logic cells (1,229
-more in the engine and 4,088 at the top). ABC maps each unit on its own and
+The totals with the hierarchy kept are 5,348 cells below the flat netlist
+in the engine and 1,368 at the top, but they hold more logic cells (836
+more in the engine and 4,171 at the top). ABC maps each unit on its own and
 takes every unit port as driven by a buf_4 and loaded with 6 fF, so it sees
 neither the fanout of a net that crosses a unit boundary nor the whole
 register-to-register path. Mapping each level as one netlist therefore adds
 buffers and inverters and uses fewer logic cells.
 
 The estimate gave one figure per level and none per unit. Most of the
-excess lies in the arithmetic. The two butterfly units alone hold 23,616
+excess lies in the arithmetic. The two butterfly units alone hold 23,533
 cells against the engine's planned 17,000. At the top, the complex
 multipliers that the sweep shares between update and combine (u_products)
-hold 15,948 cells, nearly the planned figure for the whole top, the rest of
-the weight sweep 8,175 and the slicer 10,042. Two butterfly units are kept,
+hold 16,056 cells, nearly the planned figure for the whole top, the rest of
+the weight sweep 8,240 and the slicer 10,049. Two butterfly units are kept,
 because one unit would double the block period to 1,280 cycles. An engine
 with one unit gave 12,488 cells with the first synthesis script (commit
 52e3130), which used ripple adders and array multipliers.
