@@ -13,95 +13,95 @@ AHB-Lite registers, test access port, memory BIST and four single-port SRAMs.
 ![Routed top level](runs/img/fdc_top_10_eco.png)
 
 The picture shows the routed top level at its final stage (10_eco of the
-second release run of 1.1, release_1_1b, commit 817bb65, the engines drawn
-as their abstracts): the four engines in the north, the band with the top logic and
-its four SRAMs in the south, and the side margins that carry the engines'
-pins and clock trunks. runs/img/fdc_engine_10_eco.png shows the engine's
-final stage of the same run (commit 77aca37; the engine's stages did not
-change after it). The earlier pictures are in the history of those files.
+development run rtl_fix_1, top at commit c3da64f, the engines drawn as
+their abstracts): the four engines in the north, the band with the top
+logic and its four SRAMs in the south, and the side margins that carry the
+engines' pins and clock trunks. runs/img/fdc_engine_10_eco.png shows the
+engine's final stage of the same run (commit b147ec0; the engine's inputs
+did not change after it). The earlier pictures are in the history of those
+files.
 
 ## Status
 
-Release 1.1 is **not signed off**. Its second release run
-(runs/release_1_1b.rst, release_1_1b) was `make signoff` on a fresh clone
-of 77aca37 beside the locked limits with `build/` empty. The top's ECO
-rounds stopped five times, four on nets held dont_touch for their antenna
-diodes and once on the router fault RSZ-0074 (review row C-17); each was
-fixed in the top's ECO scripts (27c2a30 to 817bb65) and the run continued
-in its build folder, the last two times with the top's 7_eco and 9_eco
-kept as made (make -o), so it is not a plain run at one commit. The
-table below gives its figures, at 817bb65 for the top and 77aca37 for the
-engine, whose stages did not change after it.
+The RTL carries the mends of seven faults found by directed simulation
+at the ports (review row C-18), each with a test that failed before it.
+Both levels were laid out again with them in the development run rtl_fix_1
+(runs/rtl_fix_1.rst), in the working build folder and not from a fresh
+clone: the engine's stages at b147ec0, the top's at c3da64f. The
+engine's sign-off ran at 95effe2, the top's and the own checks at ff66747,
+which changes only the engine's recorded figures.
 
-- **fdc_engine: SIGNOFF PASS** (30 checks, lock included; setup +0.236 ns,
-  hold +0.082 ns, clock pin slew 120 ps), the same at every commit of the
-  run.
-- **fdc_top fails sign-off** on three checks and its record: slack (setup -0.892 ns on 27
-  endpoints from u_sram_weight's read data to the MBIST capture registers,
-  since the clock sink mend of 8_eco put u_sram_weight's and
-  u_sram_delay1's clock pins behind a new buffer, 0.39 ns later, and the
-  read data then take 1.43 ns of wire), clocks (u_mbist.bist_fail[0] at
-  161.36 ps against 150 ps) and electrical (34 pins at 2.813 ns against
-  2.507 ns on a scan-enable net that 8_eco held for its 25 diodes, which
-  the local rounds' slew edits then passed by). DRC (clean, 4,107 s), LVS, antenna, IR, gatesim (24 of 24), mutants and the other checks pass; record also fails, since its recorded setup slack and excepted endpoints are an earlier run's. Verdict: SIGNOFF FAIL fdc_top (27 passed; failed: slack, clocks, electrical, record).
-- Flat timing: insertion 3.985 ns (met; the latest sink is u_sram_weight's clock pin behind the mend's buffer), arrival spread 1.024 ns and skew on timed pairs 0.802 ns against 0.7 ns (open), across the engines' boundary 0.496 ns; setup -0.892 ns flat (the top's own miss), hold met (+0.082 ns fast), both met across the boundary. Every other own check passes: scan shift, four-state, netlist BIST, power, SRAM enables, the engine model, IR and TopMetal2 spacing.
+- **fdc_engine: SIGNOFF PASS** (29 checks, lock included; setup +0.143
+  ns, hold +0.081 ns), with its figures renewed in runs/signoff.csv.
+- **fdc_top is not signed off.** Its sign-off on 10_eco (at ff66747)
+  ended SIGNOFF FAIL: 25 passed; failed: mutants, crossings, electrical;
+  open: slack, clocks, record. The three failures were in the project's
+  configuration and tests, not the layout, and pass in runs of those
+  checks alone after their fixes (crossings 10 of 10 and electrical 28 of
+  28 at 345ba6f, mutants 26 of 30 at 76755dd). Open, in `signoff/pending`:
+  setup -1.025 ns on 18 endpoints behind a chain of 34 rebuffer cells
+  that the ECO rounds left, with the last round's setup repair stopped by
+  RSZ-0074; hold -0.023 ns at u_sram_weight's A_DIN[59]; one clock pin at
+  174.19 ps against 150 ps; and the record, which follows the slack. DRC
+  (clean, 3,697 s), LVS, antenna, IR (0.34%), gatesim (24 of 24) and the
+  other checks pass.
+- Own checks on rtl_fix_1 (make signoff-checks at ff66747): scan shift,
+  four-state, netlist BIST and power (idle 6.0%, single-branch 76.4%,
+  95.6% of flip-flops gated) pass. Flat timing, the engine model, SRAM
+  enables, IR and TopMetal2 spacing had not finished when this was
+  written, so their rows keep release_1_1b's figures, and the flat clock
+  spread stays open in `signoff/pending` with those figures.
+- Function: `make test` passes (35 passed at 76755dd). Sign-off's
+  function checks pass at both levels (top mutants 26 of 30). Four top
+  survivors remain: two change only an engine clock-gate enable
+  (`make check-gate-enable` shows that those flags load nothing else),
+  one reloads the word it has just read, and one needs an inverse
+  transform's spectrum to wait in T1, which no traffic tried produced.
 
-The first release run of 1.1 (runs/release_1_1.rst, release_1_1, commit
-1ecf315) also failed the top's sign-off (slack -0.769 ns, clocks 178.65 ps)
-and read a spread of 1.474 ns. Release 1.0 (commit 4e11b5b,
-runs/release_1_0.rst) remains the last release that passes sign-off at
-both levels, with an insertion of 6.880 ns and a spread of 2.218 ns.
-
+Release 1.0 (commit 4e11b5b, runs/release_1_0.rst) remains the last
+release that passes sign-off at both levels. Release 1.1's runs
+(runs/release_1_1.rst, runs/release_1_1b.rst) failed the top's sign-off.
 The best clock figures so far come from development runs from copies of
 release_1_1's build folder (runs/clock_attempt_5.rst): top_mend_fix read
-an arrival spread of 0.986 ns, setup pair skew 0.714 ns and an insertion
-of 4.038 ns with the top's slack met but two clock pins at 200.17 ps, and
-top_mend_first passed every check of sign-off in three partial runs
-(setup +0.003 ns, spread 1.045 ns). `signoff/pending` carries the spread
-with release_1_1b's figures and those. What limits it: the latest sinks are top registers
-behind two gate clones in series, about 0.39 ns after the engines'
-latest sink, the earliest are top registers behind buf_1 X cells, and
-each full reroute of the second ECO round moves the spread by about 0.1
-ns. The read paths from u_sram_weight to the MBIST capture registers keep
-the least setup margin and move with any edit at the SRAMs' clock pins.
+an arrival spread of 0.986 ns and an insertion of 4.038 ns.
 
-The table gives each target against the figure of the release run
-release_1_1b (top at 817bb65, engine at 77aca37) unless a row names
-another run.
+The table gives each target against the figure of the development run
+rtl_fix_1 (engine at b147ec0, top at c3da64f, sign-off and own checks
+at 95effe2 and ff66747) unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, one block per branch | 640 cycles | 640 (bench_block_cycles) | release_1_1b, sign-off bench at both levels |
+| Throughput, one block per branch | 640 cycles | 640 (bench_block_cycles) | rtl_fix_1, sign-off bench at both levels |
 | Error spectrum after the last sample | 2,400 cycles | 2,333 (bench_loop_cycles), one sample per 5 cycles | same |
-| Bit-exact output against the model | every symbol | every run of both benches; 12,800 symbols in `make bench-long` | CI on 82ac8c5 (`make test`, 32 passed); h3_top (18d1ee2) for `make bench-long` |
-| Engine placed setup WNS, slow, 5% OCV | -0.375 ns | +0.034 ns on estimates scaled to sign-off's extraction | release_1_1b, 3_place |
-| Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | -2.215 ns on scaled estimates (flow mode, TNS -19.191 ns), open at placement (review row C-13) | release_1_1b, 3_place |
-| Engine setup / hold after routing, all modes and corners | 0 ns | +0.236 ns / +0.082 ns | release_1_1b, SIGNOFF PASS |
-| Top setup / hold after routing, all modes and corners | 0 ns | -0.892 ns (27 endpoints from u_sram_weight's read data, func and mbist) / +0.083 ns, setup open (review rows C-15, C-17) | release_1_1b, top sign-off |
-| Clock pin slew, typical corner | 150 ps | engine 120 ps; top 161.36 ps at u_mbist.bist_fail[0], 1 of 3,611 pins over, open | release_1_1b |
-| Signal slew and load, every mode and corner | the cells' limits | engine within them; top 34 pins at 2.813 ns against 2.507 ns on one scan-enable net held for its diodes, open (C-17) | release_1_1b, sign-off's electrical check |
-| Port skew at the clk port registers | 0.5 ns | engine 0.189 ns; top 0.496 ns | release_1_1b |
-| Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 3.985 ns slow, met (latest u_sram_weight's A_CLK, behind the mend's buffer; engine pins at 1.724 to 1.731 ns, engine sinks within 3.602 ns) | release_1_1b, `make check-flat-timing` |
-| Skew across the hierarchy (flat) | 0.7 ns | 1.024 ns arrival spread and 0.802 ns on timed pairs (slow; fast 0.606 ns), open; across the engines' boundary 0.496 ns on timed pairs, setup +0.510 ns and hold +0.328 ns | same |
-| Engine timing model against flat timing, every engine pin | 0.05 ns optimistic, 0.15 ns pessimistic | 0.017 ns pessimistic (setup in) to 0.018 ns optimistic (setup out), func, shift and mbist | release_1_1b, `make check-engine-model` |
-| Static IR drop, engine share at full load | 0.6% | 0.071% (0.846 mV) | release_1_1b, engine sign-off |
-| Static IR drop, top share at full load | 1.0% | 0.33% VSS (3.90 mV), 0.26% VDD (3.17 mV) | release_1_1b, top sign-off's IR check and `make check-ir` |
-| Idle and single-branch standard-cell power | 15%, 80% of full load | 6.0% and 76.4% (168.1 mW of standard cells at full load, typical corner) | release_1_1b, `make check-power` |
-| Flip-flops behind a clock gate | 90% | 95.8% (flat share, `make check-clock-gates` within check-power) | same |
-| DRC | clean | engine 0 (612 s); top 0 (4,107 s) | release_1_1b |
-| LVS | clean | engine pass; top pass | release_1_1b |
-| TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um | release_1_1b, `make check-tm2` |
-| No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks in single-branch | release_1_1b, `make check-sram-enable` |
+| Bit-exact output against the model | every symbol | every run of both benches; 12,800 symbols in `make bench-long` | `make test` at 76755dd (35 passed); h3_top (18d1ee2) for `make bench-long` |
+| Engine placed setup WNS, slow, 5% OCV | -0.375 ns | -0.020 ns in the flow's report (TNS -0.036 ns), placed without timing weights after RSZ-2008 | rtl_fix_1, 3_place |
+| Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | -0.602 ns in the flow's report (TNS -11.634 ns), open at placement (review row C-13) | rtl_fix_1, 3_place |
+| Engine setup / hold after routing, all modes and corners | 0 ns | +0.143 ns / +0.081 ns | rtl_fix_1, SIGNOFF PASS |
+| Top setup / hold after routing, all modes and corners | 0 ns | -1.025 ns (18 endpoints from the delay banks' capture registers to u_products, behind a chain of 34 rebuffer cells) / -0.023 ns (u_sram_weight's A_DIN[59], fast), open | rtl_fix_1, top sign-off |
+| Clock pin slew, typical corner | 150 ps | engine 117.72 ps; top 174.19 ps at u_weight_sweep.u_spectrum_delay.dly_mem_we[1], 1 of 3,631 pins over, open | rtl_fix_1 |
+| Signal slew and load, every mode and corner | the cells' limits | within them at both levels | rtl_fix_1, sign-off's electrical check |
+| Port skew at the clk port registers | 0.5 ns | engine 0.348 ns; top 0.210 ns | rtl_fix_1 |
+| Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 3.985 ns slow, met; not yet read on rtl_fix_1, whose own check had not finished at landing | release_1_1b, `make check-flat-timing` |
+| Skew across the hierarchy (flat) | 0.7 ns | 1.024 ns arrival spread and 0.802 ns on timed pairs (slow), open; not yet read on rtl_fix_1 | release_1_1b, `make check-flat-timing` |
+| Engine timing model against flat timing, every engine pin | 0.05 ns optimistic, 0.15 ns pessimistic | 0.017 ns pessimistic to 0.018 ns optimistic; not yet read on rtl_fix_1 | release_1_1b, `make check-engine-model` |
+| Static IR drop, engine share at full load | 0.6% | 0.052% (0.627 mV) | rtl_fix_1, engine sign-off |
+| Static IR drop, top share at full load | 1.0% | 0.34% VSS (4.05 mV), 0.30% VDD (3.58 mV) | rtl_fix_1, top sign-off's IR check (`make check-ir` not yet read on this run) |
+| Idle and single-branch standard-cell power | 15%, 80% of full load | 6.0% and 76.4% (165.6 mW of standard cells at full load, typical corner) | rtl_fix_1, `make check-power` |
+| Flip-flops behind a clock gate | 90% | 95.6% (flat share, `make check-clock-gates` within check-power) | same |
+| DRC | clean | engine 0 (593 s); top 0 (3,697 s) | rtl_fix_1 |
+| LVS | clean | engine pass; top pass | rtl_fix_1 |
+| TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um; not yet read on rtl_fix_1 | release_1_1b, `make check-tm2` |
+| No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks in single-branch; not yet read on rtl_fix_1 | release_1_1b, `make check-sram-enable` |
 | Die area (outline at RTL freeze) | engine 1,110,418 um2, top 9,880,461 um2 | 1,480.32 x 750.12 um and 3,849.60 x 2,566.62 um, at the goal | release_1_1b |
-| Antennas | clean | engine 0 nets; top 0 nets (sign-off's antenna check; the engine abstract carries antenna areas for its pins) | release_1_1b |
-| Scan shift through every chain (DR-3) | pass | pass, 2 engine and 12 top chains, 428 reset nets probed at the top | release_1_1b, `make check-scan-shift` |
-| Four-state, control outputs after reset | no X | no X at either level | release_1_1b, `make check-four-state` |
-| Memory BIST on all 20 SRAMs, final netlists | pass | pass (flat top with engine netlists, 20 SRAMs) | release_1_1b, `make check-netlist-bist` |
-| Gate-level simulation of the benches | pass | engine pass (22 of 22 items); top pass (24 of 24 items) | release_1_1b |
-| Mutants caught, all modules / control | 85% / 70% | engine 90% / 90%; top passes sign-off's mutants check | release_1_1b |
-| Line and branch coverage | 90% | engine 100% / 100%; top passes sign-off's coverage check | release_1_1b |
-| Engine size | 17,000 planned | 32,026 cells synthesized (24,516 logic cells and 1,842 registers by sign-off's count), 34,362 placed by sign-off's count, two butterfly units | release_1_1b |
-| Top size | 16,000 planned | sign-off's size check passes; the counts are in the run's report, which this README does not quote | release_1_1b |
+| Antennas | clean | engine 0 nets; top 0 nets (sign-off's antenna check; the engine abstract carries antenna areas for its pins) | rtl_fix_1 |
+| Scan shift through every chain (DR-3) | pass | pass, 2 engine and 12 top chains, 403 reset nets probed at the top | rtl_fix_1, `make check-scan-shift` |
+| Four-state, control outputs after reset | no X | no X at either level | rtl_fix_1, `make check-four-state` |
+| Memory BIST on all 20 SRAMs, final netlists | pass | pass (flat top with engine netlists, 20 SRAMs) | rtl_fix_1, `make check-netlist-bist` |
+| Gate-level simulation of the benches | pass | engine pass (22 of 22 items); top pass (24 of 24 items) | rtl_fix_1 |
+| Mutants caught, all modules / control | 85% / 70% | engine 90% / 90%; top 86.667% (26 of 30) / 75% (15 of 20) | engine rtl_fix_1; top signoff run --only at 76755dd |
+| Line and branch coverage | 90% | engine 100% / 100%; top 98.3% / 97.4% | rtl_fix_1 |
+| Engine size | 17,000 planned | 32,776 cells synthesized (24,942 logic cells and 1,842 registers by sign-off's count), 30,974 placed by sign-off's count, two butterfly units | rtl_fix_1 |
+| Top size | 16,000 planned | 41,205 cells synthesized; sign-off's size check passes (32,802 logic cells by its count) | rtl_fix_1 |
 
 How the engine came to route and close is in runs/closure_3.rst, the
 clock structure in runs/clock_attempt_4.rst and runs/clock_attempt_5.rst,
