@@ -110,9 +110,9 @@ runs/release_1_1b.rst, and the changes after RTL freeze in rows C-1 to
 C-17 of doc/design_review.rst. Open items, each with its cause, are
 listed in `signoff/pending`; release_1_1's figures are in its record.
 
-CI (`.ci/run`, empty HOME, fresh clone) passed on 77aca37 (32 passed, 962
-s), on 82ac8c5 (32 passed, 1,449 s) and on cc98034, after every fix of the
-run (32 passed, 1,196 s); the later commits change records only.
+CI (`.ci/run`, empty HOME, fresh clone) passed on 77aca37, 82ac8c5 and
+cc98034. It failed on b147ec0, whose RTL mends moved the top's mutant draw
+to 25 of 30 caught; the tests of 76755dd catch 26.
 
 ## RTL freeze
 
@@ -120,9 +120,11 @@ The RTL was frozen at commit d8bc17e. Two changes followed, each for a
 failing check: the engine's clock gates stay open while rst_n is low
 (commits f10a4db and e826b4d, for the top's gate-level misses) and the top
 reads its delay banks without the bank select and compares MBIST words by
-their own bits (commit 18d1ee2, for the routed setup misses). Coverage
-stands at 97.7% of lines and 97.0% of branches at the top and 100% of both
-in the engine, and the mutants pass at both levels. The outline follows
+their own bits (commit 18d1ee2, for the routed setup misses). Seven
+fault mends followed later, each with its test (review row C-18: 61500e1,
+11acbb9, 6328c44). Coverage stands at 98.3% of lines and 97.4% of branches
+at the top and 100% of both in the engine, and the mutants pass at both
+levels. The outline follows
 from the synthesized areas (specification, Area and outline): 1,480.32 x
 750.12 um for the engine and 3,849.60 x 2,566.62 um for the top, which the
 specification's limits hold as goals.
