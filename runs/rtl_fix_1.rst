@@ -179,11 +179,13 @@ check-netlist-bist         PASS      all 20 SRAMs, flat top with engine netlists
 check-power                PASS      idle 6.0% (15%), single-branch 76.4% (80%),
                                      165.6 mW of standard cells at full load,
                                      95.6% of flip-flops gated (90%)
+check-sram-enable          PASS      0 of 20 SRAMs enabled in idle, 0 of
+                                     u_eng_xb's 4 banks in single-branch
 =========================  ========  =============================================
 
-check-sram-enable, check-flat-timing, check-engine-model, check-ir and
-check-tm2 were still running when the results were committed, so no figure
-of them is given for this run.
+check-flat-timing, check-engine-model, check-ir and check-tm2 were still
+running when the results were committed, so no figure of them is given for
+this run. make flow-ci passed on a fresh clone of 22c7246.
 
 6. Not done
 -----------

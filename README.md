@@ -46,11 +46,11 @@ which changes only the engine's recorded figures.
   (clean, 3,697 s), LVS, antenna, IR (0.34%), gatesim (24 of 24) and the
   other checks pass.
 - Own checks on rtl_fix_1 (make signoff-checks at ff66747): scan shift,
-  four-state, netlist BIST and power (idle 6.0%, single-branch 76.4%,
-  95.6% of flip-flops gated) pass. Flat timing, the engine model, SRAM
-  enables, IR and TopMetal2 spacing had not finished when this was
-  written, so their rows keep release_1_1b's figures, and the flat clock
-  spread stays open in `signoff/pending` with those figures.
+  four-state, netlist BIST, power (idle 6.0%, single-branch 76.4%, 95.6%
+  of flip-flops gated) and SRAM enables pass. Flat timing, the engine
+  model, IR and TopMetal2 spacing had not finished when this was written,
+  so their rows keep release_1_1b's figures, and the flat clock spread
+  stays open in `signoff/pending` with those figures.
 - Function: `make test` passes (35 passed at 76755dd). Sign-off's
   function checks pass at both levels (top mutants 26 of 30). Four top
   survivors remain: two change only an engine clock-gate enable
@@ -91,7 +91,7 @@ at 95effe2 and ff66747) unless a row names another run.
 | DRC | clean | engine 0 (593 s); top 0 (3,697 s) | rtl_fix_1 |
 | LVS | clean | engine pass; top pass | rtl_fix_1 |
 | TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um; not yet read on rtl_fix_1 | release_1_1b, `make check-tm2` |
-| No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks in single-branch; not yet read on rtl_fix_1 | release_1_1b, `make check-sram-enable` |
+| No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks in single-branch | rtl_fix_1, `make check-sram-enable` |
 | Die area (outline at RTL freeze) | engine 1,110,418 um2, top 9,880,461 um2 | 1,480.32 x 750.12 um and 3,849.60 x 2,566.62 um, at the goal | release_1_1b |
 | Antennas | clean | engine 0 nets; top 0 nets (sign-off's antenna check; the engine abstract carries antenna areas for its pins) | rtl_fix_1 |
 | Scan shift through every chain (DR-3) | pass | pass, 2 engine and 12 top chains, 403 reset nets probed at the top | rtl_fix_1, `make check-scan-shift` |
