@@ -191,7 +191,7 @@ this run. make flow-ci passed on a fresh clone of 22c7246.
 -----------
 
 The top's slack and clock slew misses are not mended, the whole sign-off
-was not repeated after the configuration and test fixes, five own checks
+was not repeated after the configuration and test fixes, four own checks
 had not finished, and the run was not made from a fresh clone. A running
 sweep still completes its writes in the two or three clk edges before its
 own reset asserts, with inputs from logic that rst_n may already have
