@@ -181,9 +181,17 @@ check-power                PASS      idle 6.0% (15%), single-branch 76.4% (80%),
                                      95.6% of flip-flops gated (90%)
 check-sram-enable          PASS      0 of 20 SRAMs enabled in idle, 0 of
                                      u_eng_xb's 4 banks in single-branch
+check-flat-timing          FAIL      insertion 4.487 ns (5.1), spread 1.535 ns
+                                     (0.7), pair skew 1.139 ns (0.7), across the
+                                     boundary 0.542 ns; setup -1.025 ns, hold
+                                     -0.023 ns (fast)
 =========================  ========  =============================================
 
-check-flat-timing, check-engine-model, check-ir and check-tm2 were still
+Flat timing's latest sinks are the delay banks' control registers
+(u_weight_sweep.u_spectrum_delay.dly_mem_we[0] at 4.487 ns slow), and the
+worst timed pair runs to them from the reset retiming flip-flop
+u_rst_sweep.held, against 1.024 ns of spread in release_1_1b. Their clock
+paths were not read. check-engine-model, check-ir and check-tm2 were still
 running when the results were committed, so no figure of them is given for
 this run. make flow-ci passed on a fresh clone of 22c7246.
 
@@ -191,7 +199,7 @@ this run. make flow-ci passed on a fresh clone of 22c7246.
 -----------
 
 The top's slack and clock slew misses are not mended, the whole sign-off
-was not repeated after the configuration and test fixes, four own checks
+was not repeated after the configuration and test fixes, three own checks
 had not finished, and the run was not made from a fresh clone. A running
 sweep still completes its writes in the two or three clk edges before its
 own reset asserts, with inputs from logic that rst_n may already have

@@ -47,10 +47,13 @@ which changes only the engine's recorded figures.
   other checks pass.
 - Own checks on rtl_fix_1 (make signoff-checks at ff66747): scan shift,
   four-state, netlist BIST, power (idle 6.0%, single-branch 76.4%, 95.6%
-  of flip-flops gated) and SRAM enables pass. Flat timing, the engine
-  model, IR and TopMetal2 spacing had not finished when this was written,
-  so their rows keep release_1_1b's figures, and the flat clock spread
-  stays open in `signoff/pending` with those figures.
+  of flip-flops gated) and SRAM enables pass. Flat timing fails: insertion
+  4.487 ns is met, but the arrival spread is 1.535 ns and the timed-pair
+  skew 1.139 ns against 0.7 ns, the latest sinks being the delay banks'
+  control registers, whose clock also has the slew miss; setup and hold
+  are those of the top. The engine model, IR and TopMetal2 spacing had
+  not finished when this was written, so their rows keep release_1_1b's
+  figures.
 - Function: `make test` passes (35 passed at 76755dd). Sign-off's
   function checks pass at both levels (top mutants 26 of 30). Four top
   survivors remain: two change only an engine clock-gate enable
@@ -81,8 +84,8 @@ at 95effe2 and ff66747) unless a row names another run.
 | Clock pin slew, typical corner | 150 ps | engine 117.72 ps; top 174.19 ps at u_weight_sweep.u_spectrum_delay.dly_mem_we[1], 1 of 3,631 pins over, open | rtl_fix_1 |
 | Signal slew and load, every mode and corner | the cells' limits | within them at both levels | rtl_fix_1, sign-off's electrical check |
 | Port skew at the clk port registers | 0.5 ns | engine 0.348 ns; top 0.210 ns | rtl_fix_1 |
-| Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 3.985 ns slow, met; not yet read on rtl_fix_1, whose own check had not finished at landing | release_1_1b, `make check-flat-timing` |
-| Skew across the hierarchy (flat) | 0.7 ns | 1.024 ns arrival spread and 0.802 ns on timed pairs (slow), open; not yet read on rtl_fix_1 | release_1_1b, `make check-flat-timing` |
+| Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 4.487 ns slow, met (latest u_weight_sweep.u_spectrum_delay.dly_mem_we[0]'s clock pin) | rtl_fix_1, `make check-flat-timing` |
+| Skew across the hierarchy (flat) | 0.7 ns | 1.535 ns arrival spread and 1.139 ns on timed pairs (slow; fast 0.876 ns and 0.706 ns), open, the worst pair from u_rst_sweep.held to the delay-bank control registers; across the engines' boundary 0.542 ns | same |
 | Engine timing model against flat timing, every engine pin | 0.05 ns optimistic, 0.15 ns pessimistic | 0.017 ns pessimistic to 0.018 ns optimistic; not yet read on rtl_fix_1 | release_1_1b, `make check-engine-model` |
 | Static IR drop, engine share at full load | 0.6% | 0.052% (0.627 mV) | rtl_fix_1, engine sign-off |
 | Static IR drop, top share at full load | 1.0% | 0.34% VSS (4.05 mV), 0.30% VDD (3.58 mV) | rtl_fix_1, top sign-off's IR check (`make check-ir` not yet read on this run) |
