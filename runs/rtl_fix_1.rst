@@ -166,7 +166,7 @@ The whole sign-off was not run again after these fixes.
 -------------
 
 make signoff-checks ran at ff66747 beside the top's sign-off, once its
-extraction existed. At the time of writing, these had finished:
+extraction existed. All of them finished:
 
 =========================  ========  =============================================
 Script                     Result    Figures
@@ -185,22 +185,26 @@ check-flat-timing          FAIL      insertion 4.487 ns (5.1), spread 1.535 ns
                                      (0.7), pair skew 1.139 ns (0.7), across the
                                      boundary 0.542 ns; setup -1.025 ns, hold
                                      -0.023 ns (fast)
+check-engine-model         PASS      func, shift and mbist, every pin between
+                                     0.017 ns pessimistic and 0.018 ns
+                                     optimistic (bounds 0.15 and 0.05 ns)
+check-ir                   PASS      engine 0.05% (0.6%), top 0.34% VSS
+                                     (4.05 mV), 0.30% VDD (1.0%)
+check-tm2                  PASS      0 violations, closest 5.3 um
 =========================  ========  =============================================
 
 Flat timing's latest sinks are the delay banks' control registers
 (u_weight_sweep.u_spectrum_delay.dly_mem_we[0] at 4.487 ns slow), and the
 worst timed pair runs to them from the reset retiming flip-flop
 u_rst_sweep.held, against 1.024 ns of spread in release_1_1b. Their clock
-paths were not read. check-engine-model, check-ir and check-tm2 were still
-running when the results were committed, so no figure of them is given for
-this run. make flow-ci passed on a fresh clone of 22c7246.
+paths were not read. make flow-ci passed on a fresh clone of 22c7246.
 
 6. Not done
 -----------
 
 The top's slack and clock slew misses are not mended, the whole sign-off
-was not repeated after the configuration and test fixes, three own checks
-had not finished, and the run was not made from a fresh clone. A running
+was not repeated after the configuration and test fixes, flat timing
+fails on the clock spread, and the run was not made from a fresh clone. A running
 sweep still completes its writes in the two or three clk edges before its
 own reset asserts, with inputs from logic that rst_n may already have
 cleared, and no test covers this.

@@ -51,9 +51,8 @@ which changes only the engine's recorded figures.
   4.487 ns is met, but the arrival spread is 1.535 ns and the timed-pair
   skew 1.139 ns against 0.7 ns, the latest sinks being the delay banks'
   control registers, whose clock also has the slew miss; setup and hold
-  are those of the top. The engine model, IR and TopMetal2 spacing had
-  not finished when this was written, so their rows keep release_1_1b's
-  figures.
+  are those of the top. The engine model, IR and TopMetal2 spacing
+  pass.
 - Function: `make test` passes (35 passed at 76755dd). Sign-off's
   function checks pass at both levels (top mutants 26 of 30). Four top
   survivors remain: two change only an engine clock-gate enable
@@ -86,14 +85,14 @@ at 95effe2 and ff66747) unless a row names another run.
 | Port skew at the clk port registers | 0.5 ns | engine 0.348 ns; top 0.210 ns | rtl_fix_1 |
 | Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 4.487 ns slow, met (latest u_weight_sweep.u_spectrum_delay.dly_mem_we[0]'s clock pin) | rtl_fix_1, `make check-flat-timing` |
 | Skew across the hierarchy (flat) | 0.7 ns | 1.535 ns arrival spread and 1.139 ns on timed pairs (slow; fast 0.876 ns and 0.706 ns), open, the worst pair from u_rst_sweep.held to the delay-bank control registers; across the engines' boundary 0.542 ns | same |
-| Engine timing model against flat timing, every engine pin | 0.05 ns optimistic, 0.15 ns pessimistic | 0.017 ns pessimistic to 0.018 ns optimistic; not yet read on rtl_fix_1 | release_1_1b, `make check-engine-model` |
+| Engine timing model against flat timing, every engine pin | 0.05 ns optimistic, 0.15 ns pessimistic | 0.017 ns pessimistic (setup in) to 0.018 ns optimistic (setup out), func, shift and mbist | rtl_fix_1, `make check-engine-model` |
 | Static IR drop, engine share at full load | 0.6% | 0.052% (0.627 mV) | rtl_fix_1, engine sign-off |
-| Static IR drop, top share at full load | 1.0% | 0.34% VSS (4.05 mV), 0.30% VDD (3.58 mV) | rtl_fix_1, top sign-off's IR check (`make check-ir` not yet read on this run) |
+| Static IR drop, top share at full load | 1.0% | 0.34% VSS (4.05 mV), 0.30% VDD (3.58 mV) | rtl_fix_1, top sign-off's IR check and `make check-ir` |
 | Idle and single-branch standard-cell power | 15%, 80% of full load | 6.0% and 76.4% (165.6 mW of standard cells at full load, typical corner) | rtl_fix_1, `make check-power` |
 | Flip-flops behind a clock gate | 90% | 95.6% (flat share, `make check-clock-gates` within check-power) | same |
 | DRC | clean | engine 0 (593 s); top 0 (3,697 s) | rtl_fix_1 |
 | LVS | clean | engine pass; top pass | rtl_fix_1 |
-| TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um; not yet read on rtl_fix_1 | release_1_1b, `make check-tm2` |
+| TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um | rtl_fix_1, `make check-tm2` |
 | No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks in single-branch | rtl_fix_1, `make check-sram-enable` |
 | Die area (outline at RTL freeze) | engine 1,110,418 um2, top 9,880,461 um2 | 1,480.32 x 750.12 um and 3,849.60 x 2,566.62 um, at the goal | release_1_1b |
 | Antennas | clean | engine 0 nets; top 0 nets (sign-off's antenna check; the engine abstract carries antenna areas for its pins) | rtl_fix_1 |
