@@ -142,3 +142,5 @@ release_1_1b_flat,2026-12-28,817bb65,flat,10_eco/10_eco_spread_1.024_insertion_3
 release_1_1b_top_stop5,2026-12-27,2a1a79c,fdc_top,10_eco_stopped_rsz0074_in_setup_repair_fixed_817bb65,-0.893,-5.485,0.074,,,
 rtl_fix_1,2026-12-28,b147ec0,fdc_engine,10_eco_signoff_pass_29_checks_record_renewed,0.143,0.000,0.081,,0,403613
 rtl_fix_1,2026-12-28,c3da64f,fdc_top,10_eco_signoff_fail_slack_clocks_record_open_drc_pass,-1.025,-9.939,-0.023,,0,682053
+rtl_fix_1_engine_stop,2026-12-28,5aa6386,fdc_engine,7_eco_stopped_odb0373_antenna_repair_on_diode_held_net4537_fixed_b147ec0,,,,,,
+rtl_fix_1_flat,2026-12-28,b147ec0/c3da64f,flat,10_eco/10_eco_spread_1.535_insertion_4.487,-1.025,-9.939,-0.023,,,
