@@ -168,7 +168,8 @@ build/$(1)/8_eco.odb: build/$(1)/7_eco.odb build/signoff/$(1).eco/parasitics/slo
 
 # Stages 9 and 10 keep every wire that their edits do not touch.
 STAMP_$(1)_eco3 := flow/lib/eco_local.tcl flow/lib/eco_finish.tcl flow/lib/diodes.tcl flow/lib/clock_pull.tcl \
-        flow/lib/diode_hold.tcl $(wildcard flow/$(1)/eco_local.tcl flow/$(1)/eco_keep.tcl)
+        flow/lib/diode_hold.tcl $(wildcard flow/$(1)/eco_local.tcl flow/$(1)/eco_keep.tcl) \
+        $(if $(filter fdc_top,$(1)),flow/lib/rebuffer.tcl)
 $(call local_round,$(1),8_eco,9_eco)
 $(call local_round,$(1),9_eco,10_eco)
 

@@ -26,6 +26,53 @@ if {$eco_stage eq "9_eco"} {
     puts "eco_local: [hold_diode_nets $freed_nets] of [llength $freed_nets] diode nets held again after the mend"
 }
 
+# The setup repairs of the route stage and of the two ECO rounds string
+# rebuffer cells in a row on a side branch of the sweep's products, and no
+# stage after the tree removes them. In the development run rtl_fix_1,
+# sign-off read -1.025 ns at u_weight_sweep.u_products.right_b through 34
+# such cells (about 3.9 ns) after 10_eco, and 6_final already held a chain
+# of 21. Each local round therefore removes every chain of five or more
+# before its repairs, as placement and the tree stage do
+# (flow/lib/rebuffer.tcl), and its setup repair inserts no buffer (below),
+# so that it strings no new chain; in rtl_fix_1 the local rounds' setup
+# repairs sized cells only (93 in 9_eco). The nets on each side of a
+# removed chain are merged, so their wires are taken up, and the round's
+# incremental global routing, which has seen their pins change, routes
+# them again with its other changes.
+source $flow_lib/rebuffer.tcl
+proc remove_routed_rebuffer_chains {min_length} {
+    set block [ord::get_db_block]
+    set ends [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                if {![string match rebuffer* [[$other getInst] getName]]} {
+                    dict lappend ends [$inst getName] [list [[$other getInst] getName] [[$other getMTerm] getName]]
+                }
+            }
+        }
+    }
+    remove_rebuffer_chains $min_length
+    set taken 0
+    dict for {name pins} $ends {
+        if {[$block findInst $name] ne "NULL"} continue
+        foreach end $pins {
+            lassign $end inst_name pin_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr taken
+        }
+    }
+    puts "eco_local: wires of $taken nets beside removed rebuffer cells taken up"
+}
+remove_routed_rebuffer_chains 5
+
 # The round's setup repair (flow/lib/eco_local.tcl) runs after these
 # edits with the diode nets held dont_touch, and its pin swap move ignores
 # that: it stopped the top's 7_eco of the release run of 77aca37 with
@@ -39,13 +86,14 @@ if {$eco_stage eq "9_eco"} {
 # repair is already caught (flow/lib/eco_local.tcl). The error comes while
 # the repair builds a buffer tree from the global routes, before it edits
 # that net, so the setup repair is then left where it stopped, the log
-# says so, and sign-off's slack check shows what is left.
+# says so, and sign-off's slack check shows what is left. The setup
+# repairs insert no buffer either, for the chains above.
 rename repair_timing repair_timing_with_pin_swap
 proc repair_timing {args} {
     if {"-setup" ni $args} {
         return [repair_timing_with_pin_swap {*}$args]
     }
-    lappend args -skip_pin_swap
+    lappend args -skip_pin_swap -skip_buffering
     if {[catch {repair_timing_with_pin_swap {*}$args} message options]} {
         if {![string match "*RSZ-0074*" $message] && ![string match "*Failed to build tree from global routes*" $message]} {
             return -options $options $message
