@@ -33,43 +33,80 @@ if {$eco_stage eq "9_eco"} {
 # such cells (about 3.9 ns) after 10_eco, and 6_final already held a chain
 # of 21. Each local round therefore removes every chain of five or more
 # before its repairs, as placement and the tree stage do
-# (flow/lib/rebuffer.tcl), and its setup repair inserts no buffer (below),
+# (remove_rebuffer_chains), and its setup repair inserts no buffer (below),
 # so that it strings no new chain; in rtl_fix_1 the local rounds' setup
 # repairs sized cells only (93 in 9_eco). The nets on each side of a
-# removed chain are merged, so their wires are taken up, and the round's
-# incremental global routing, which has seen their pins change, routes
-# them again with its other changes.
-source $flow_lib/rebuffer.tcl
-proc remove_routed_rebuffer_chains {min_length} {
-    set block [ord::get_db_block]
-    set ends [dict create]
-    foreach inst [$block getInsts] {
+# removed chain are merged, and the round's incremental global routing,
+# which has seen their pins change, routes them again with its other
+# changes.
+#
+# The chains are taken out in the database, not by remove_buffers, which
+# in this round's incremental global routing stopped the round at 62b9dda
+# with GRT-0703 while it merged the nets' global routes. Each chain's
+# loads move to the net that drives its head, the chain's cells and inner
+# nets go, and the driving net's wire is taken up. A chain at a net held
+# dont_touch (its antenna diodes) stays, and the log names it.
+proc rebuffer_chain_heads {} {
+    set heads {}
+    foreach inst [[ord::get_db_block] getInsts] {
         if {![string match rebuffer* [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            foreach other [$net getITerms] {
-                if {![string match rebuffer* [[$other getInst] getName]]} {
-                    dict lappend ends [$inst getName] [list [[$other getInst] getName] [[$other getMTerm] getName]]
-                }
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL"} continue
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
         }
-    }
-    remove_rebuffer_chains $min_length
-    set taken 0
-    dict for {name pins} $ends {
-        if {[$block findInst $name] ne "NULL"} continue
-        foreach end $pins {
-            lassign $end inst_name pin_name
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} continue
-            set net [[$inst findITerm $pin_name] getNet]
-            if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr taken
+        if {$driver eq "" || ![string match rebuffer* [$driver getName]]} {
+            lappend heads $inst
         }
     }
-    puts "eco_local: wires of $taken nets beside removed rebuffer cells taken up"
+    return $heads
+}
+proc remove_routed_rebuffer_chains {min_length} {
+    set removed 0
+    set chains 0
+    foreach head [rebuffer_chain_heads] {
+        set chain [list $head]
+        set tail $head
+        while 1 {
+            set output [[$tail findITerm X] getNet]
+            set loads [lmap iterm [$output getITerms] {
+                expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+            }]
+            if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} break
+            set tail [lindex $loads 0]
+            lappend chain $tail
+        }
+        if {[llength $chain] < $min_length} continue
+        set input [[$head findITerm A] getNet]
+        set output [[$tail findITerm X] getNet]
+        if {[$input isDoNotTouch] || [$output isDoNotTouch]} {
+            puts "eco_local: chain of [llength $chain] from [$head getName] kept, at a net held dont_touch"
+            continue
+        }
+        set moved [lmap iterm [$output getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        foreach inst $chain {
+            set net [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        if {[$input getWire] ne "NULL"} {
+            odb::dbWire_destroy [$input getWire]
+        }
+        incr removed [llength $chain]
+        incr chains
+    }
+    puts "eco_local: $removed rebuffer cells removed from $chains chains of $min_length or more"
 }
 remove_routed_rebuffer_chains 5
 
