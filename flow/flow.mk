@@ -36,8 +36,11 @@ fdc_engine_LEFS       := $(KIT_SRAMS)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 fdc_engine_GDS        := $(KIT_SRAMS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
 # The top takes two ECO rounds, the second on sign-off's extraction of the
-# first, and then two local rounds (stages 9_eco and 10_eco) that keep every
-# wire they do not touch. Its first round repairs on global routes with the
+# first, and then three local rounds (stages 9_eco to 11_eco) that keep
+# every wire they do not touch; the third mends what the second's own edits
+# left, since each round's new nets are first extracted after it (in the
+# development run rtl_fix_2, 10_eco left setup -0.362 ns and five pins over
+# their slew or load limits). Its first round repairs on global routes with the
 # second round's script (flow/lib/eco2.tcl gives the reason). The engine
 # takes four local rounds: its full reroute after the first round had 357
 # violations left after 13 iterations and 2 h 30 min (engine_clk_1), where a
@@ -49,7 +52,7 @@ fdc_top_ECO2          := eco2
 
 # Each level's final stage, which its GDS, views, sign-off and checks read
 fdc_engine_FINAL      ?= 10_eco
-fdc_top_FINAL         ?= 10_eco
+fdc_top_FINAL         ?= 11_eco
 
 fdc_top_PARAMS        :=
 fdc_top_BLACKBOXES    := fdc_engine
@@ -283,6 +286,11 @@ define flow_check
 endef
 
 $(foreach level,$(FLOW_BLOCKS),$(eval $(call flow_level,$(level))))
+
+# The top's third local round
+$(eval $(call local_round,fdc_top,10_eco,11_eco))
+.PHONY: fdc_top-eco5
+fdc_top-eco5: build/fdc_top/11_eco.odb
 
 # -----------------------------------------------------------------------------
 # Engine views for the top

@@ -7,11 +7,14 @@
 # top_mend_cluster sign-off read five clock pins at up to 156.54 ps at
 # the typical corner (u_mbist.out_enable the worst, limit 150) after
 # 10_eco. The first local round mends them again on the extraction of
-# 8_eco. The second does not: its edits get no round on their own
-# extraction, and in run top_mend_local, where both rounds mended, the
-# second put u_sram_delay1's and u_sram_weight's clock pins behind a new
-# buffer and sign-off then read setup -0.114 ns on five paths from
-# u_sram_weight's read data to the MBIST capture registers.
+# 8_eco, and the second on that of 9_eco, since its own rerouting left
+# u_weight_sweep.u_spectrum_delay.dly_mem_we[1] at 174.19 ps in the
+# development run rtl_fix_1. The third does not: its edits get no round on
+# their own extraction, and in run top_mend_local, where the last round
+# mended, it put u_sram_delay1's and u_sram_weight's clock pins behind a
+# new buffer and sign-off then read setup -0.114 ns on five paths from
+# u_sram_weight's read data to the MBIST capture registers. The SRAMs now
+# stay on their nets in every mend.
 #
 # The mend may connect to a clock net held dont_touch for its diodes, as
 # it did in the second round of the release run (ODB-0373 at
@@ -19,7 +22,7 @@
 # flow/lib/diode_hold.tcl also frees them for each round's antenna
 # repair.
 source $flow_lib/diode_hold.tcl
-if {$eco_stage eq "9_eco"} {
+if {$eco_stage in {9_eco 10_eco}} {
     source $flow_lib/clock_pull.tcl
     set freed_nets [free_diode_nets $kit_antenna_cell]
     mend_clock_sinks 0.2 1
@@ -109,6 +112,54 @@ proc remove_routed_rebuffer_chains {min_length} {
     puts "eco_local: $removed rebuffer cells removed from $chains chains of $min_length or more"
 }
 remove_routed_rebuffer_chains 5
+
+# Weak drivers on the paths that still miss. After the chains went, the
+# sign-off extraction of 9_eco and 10_eco in the development run rtl_fix_2
+# read -0.493 and -0.362 ns from the delay banks' capture registers to
+# u_weight_sweep.u_products.right_b, with stages such as a buf_4 driving
+# 0.536 pF (0.66 ns, 0.80 ns of slew, and 0.96 ns in the inv_1 after it), a
+# nor3_2 driving 79 fF (0.72 ns) and an o21ai_1 driving 51 fF (0.66 ns),
+# and the round's setup repair, which sizes only, left them. So on the
+# worst path of each endpoint within $slack of missing, every output that
+# drives more than $load pF at over $slew ns is mended: a buffer under
+# buf_16 is sized to buf_16, and any other driver gets a buf_8 beside it
+# that takes all its loads, so that its own net is short. SRAM outputs and
+# nets held dont_touch stay as they are, and the log names each edit.
+proc mend_weak_drivers {slack slew load endpoints} {
+    global eco_stage
+    sta::redirect_string_begin
+    report_checks -path_delay max -corner slow -slack_max $slack -group_path_count $endpoints \
+        -endpoint_path_count 1 -fields {fanout cap slew} -digits 4
+    set text [sta::redirect_string_end]
+    set mended [dict create]
+    set count 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s+[0-9]+\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ [v^] (\S+) \((\S+)\)$} \
+                $line -> cap pin_slew name master]} continue
+        if {$cap < $load || $pin_slew < $slew || [dict exists $mended $name]} continue
+        dict set mended $name 1
+        set pin [get_pins $name]
+        set cell [get_cells -of_objects $pin]
+        set net [get_nets -of_objects $pin]
+        if {[get_property $cell is_memory] || [[sta::sta_to_db_net $net] isDoNotTouch]
+                || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+            puts [format "eco_local: %s drives %.4f pF at %.3f ns, kept as it is" $name $cap $pin_slew]
+            continue
+        }
+        if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
+            replace_cell $cell sg13g2_buf_16
+            puts [format "eco_local: %s drives %.4f pF at %.3f ns, sized to buf_16" $name $cap $pin_slew]
+        } else {
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [pin_location $pin] \
+                -buffer_name weak_buf_${eco_stage}_$count -net_name weak_net_${eco_stage}_$count
+            puts [format "eco_local: %s drives %.4f pF at %.3f ns, a buf_8 beside it for %d loads" \
+                $name $cap $pin_slew [llength $loads]]
+        }
+        incr count
+    }
+    puts "eco_local: [dict size $mended] weak drivers on paths within $slack ns of missing, $count mended"
+}
 
 # The round's setup repair (flow/lib/eco_local.tcl) runs after these
 # edits with the diode nets held dont_touch, and its pin swap move ignores
@@ -286,3 +337,7 @@ dict for {driver_name entry} $slew_drivers {
 hold_diode_nets $flow_mode_nets
 keep_diode_nets $kit_antenna_cell 8
 read_constraints $block_dir/func.sdc
+
+# The weak drivers are mended in the functional mode, ahead of the round's
+# setup repair.
+mend_weak_drivers 0.1 0.35 0.03 50
