@@ -141,17 +141,19 @@ standard-cell areas in the slow-corner Liberty.
 
 +------------+---------+-------------+--------+------------+--------------+--------------+
 | Level      | Planned | Synthesized | Logic  | Cell area  | Placed       | Final        |
-|            |         | cells       | cells  | (um2)      | (3_place)    | (10_eco)     |
+|            |         | cells       | cells  | (um2)      | (3_place)    | stage        |
 +============+=========+=============+========+============+==============+==============+
 | fdc_engine | 17,000  | 32,776      | 21,681 | 417,297    | 29,776       | 30,830       |
 +------------+---------+-------------+--------+------------+--------------+--------------+
-| fdc_top    | 16,000  | 41,205      | 28,159 | 523,104    | 42,044       | 46,596       |
+| fdc_top    | 16,000  | 41,205      | 28,159 | 523,104    | 42,044       | 46,192       |
 +------------+---------+-------------+--------+------------+--------------+--------------+
 
 All figures are those of the sources of the run rtl_fix_1
-(runs/rtl_fix_1.rst). The synthesized ones come from the flow's synthesis
-report, and the placed and final counts from the run's databases. With four
-engines the macro holds 169,916 placed cells, and sign-off counts 24,942 logic
+(runs/rtl_fix_1.rst), except the top's final count, which is that of its
+final stage 11_eco in the run rtl_fix_2 (runs/rtl_fix_2.rst); the engine's
+final stage is 10_eco. The synthesized ones come from the flow's synthesis
+report, and the placed and final counts from the runs' databases. With four
+engines the macro holds 169,512 final cells, and sign-off counts 24,942 logic
 cells in the engine and 32,802 in the top (buffers and ties aside).
 
 The flat netlists give no figure per unit, so the units were sized by a

@@ -144,3 +144,9 @@ rtl_fix_1,2026-12-28,b147ec0,fdc_engine,10_eco_signoff_pass_29_checks_record_ren
 rtl_fix_1,2026-12-28,c3da64f,fdc_top,10_eco_signoff_fail_slack_clocks_record_open_drc_pass,-1.025,-9.939,-0.023,,0,682053
 rtl_fix_1_engine_stop,2026-12-28,5aa6386,fdc_engine,7_eco_stopped_odb0373_antenna_repair_on_diode_held_net4537_fixed_b147ec0,,,,,,
 rtl_fix_1_flat,2026-12-28,b147ec0/c3da64f,flat,10_eco/10_eco_spread_1.535_insertion_4.487,-1.025,-9.939,-0.023,,,
+rtl_fix_2_top_stop1,2026-12-28,62b9dda,fdc_top,9_eco_stopped_grt0703_in_remove_buffers_fixed_66c3d01,,,,,,
+rtl_fix_2_10_eco_a,2026-12-28,66c3d01,fdc_top,10_eco_signoff_stopped_in_drc_slack_electrical_clocks_open,-0.362,-0.994,,,,
+rtl_fix_2_9_eco,2026-12-28,b026603,fdc_top,9_eco_signoff_extraction,-0.376,-0.885,-0.235,,,
+rtl_fix_2_10_eco,2026-12-28,b026603,fdc_top,10_eco_signoff_extraction,-0.259,-0.627,0.074,,,
+rtl_fix_2,2026-12-28,3a76d4b,fdc_top,11_eco_signoff_pass_30_checks_record_renewed_at_4e52354,0.016,0.000,0.082,,0,679135
+rtl_fix_2_flat,2026-12-28,b147ec0/3a76d4b,flat,10_eco/11_eco_spread_1.442_insertion_4.392,0.016,0.000,0.081,,,
