@@ -24,11 +24,12 @@ those cases, two (C-12, C-13) from the work on that structure, one
 (C-14) from the top's local ECO rounds on it, one (C-15) from the
 release run of 1.1, one (C-16) from running a tree stage again from
 the release run's placement, one (C-17) from the second release run
-of 1.1, and one (C-18) from directed simulations at the ports after it.
+of 1.1, one (C-18) from directed simulations at the ports after it, and one
+(C-19) from the top's layout with those mends.
 The status column gives the result of the test or run named in the row,
 from make test for the bench runs and from the run named in the row
 (release_1_0, commit 4e11b5b, release_1_1, commit 1ecf315, release_1_1b,
-or the development run rtl_fix_1) for sign-off and the project's own
+or the development runs rtl_fix_1 and rtl_fix_2) for sign-off and the project's own
 checks on the layout, or says that it has not been run.
 
 The findings are listed below. The top bench runs are named by their test
@@ -54,17 +55,17 @@ those of make test.
 |      | T0 and the window was            |          |                                  | Sequencer assertion that no ctl_start  |                              |
 |      | overwritten before it was read.  |          |                                  | reaches a busy engine.                 |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
-| DR-3 | A zero shifted through the       | blocking | Each reset synchronizer passes   | Scan shift simulation (make            | passing. Run rtl_fix_1: make |
+| DR-3 | A zero shifted through the       | blocking | Each reset synchronizer passes   | Scan shift simulation (make            | passing. Run rtl_fix_2: make |
 |      | second stage of the rst_n        |          | its pin straight through while   | check-scan-shift) on the final         | check-scan-shift on the      |
-|      | synchronizer reset every         |          | tst_mode is high, and the tester | netlists of both levels: every chain   | 10_eco netlists, 12 top      |
-|      | clk-domain flip-flop and cleared |          | holds the reset pins deasserted. | shifted with 0011, all-zero and        | chains (923 and 919          |
-|      | the chains mid-shift, and        |          |                                  | all-one patterns, and every reset net  | flip-flops on the eight      |
-|      | likewise for hclk and tck.       |          |                                  | that reaches a scan flip-flop probed   | chains through the engines,  |
-|      |                                  |          |                                  | while each reset pin is asserted and   | then 1,661, 1,660, 167 and   |
-|      |                                  |          |                                  | released with tst_mode high. The top   | 143) and 403 reset nets with |
-|      |                                  |          |                                  | assertion that each internal reset     | none wrong, engine chains    |
-|      |                                  |          |                                  | equals its pin is still not exercised  | 923 and 919.                 |
-|      |                                  |          |                                  | by a bench run.                        |                              |
+|      | synchronizer reset every         |          | tst_mode is high, and the tester | netlists of both levels: every chain   | engine's 10_eco and the      |
+|      | clk-domain flip-flop and cleared |          | holds the reset pins deasserted. | shifted with 0011, all-zero and        | top's 11_eco netlists, 12    |
+|      | the chains mid-shift, and        |          |                                  | all-one patterns, and every reset net  | top chains (923 and 919      |
+|      | likewise for hclk and tck.       |          |                                  | that reaches a scan flip-flop probed   | flip-flops on the eight      |
+|      |                                  |          |                                  | while each reset pin is asserted and   | chains through the engines,  |
+|      |                                  |          |                                  | released with tst_mode high. The top   | then 1,661, 1,660, 167 and   |
+|      |                                  |          |                                  | assertion that each internal reset     | 143) and 403 reset nets with |
+|      |                                  |          |                                  | equals its pin is still not exercised  | none wrong, engine chains    |
+|      |                                  |          |                                  | by a bench run.                        | 923 and 919.                 |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
 | DR-4 | A pass input with x[32] =        | major    | Each pass input is rescaled by 0 | Engine bench patterns (that pattern,   | passing                      |
 |      | -x[160] = 8,191(1+j) and x[96] = |          | to 3 bits to a peak below 2^12,  | forward and inverse), forward, inverse |                              |
@@ -499,11 +500,11 @@ The findings are listed below.
 |      | with later commits, so a build's |          |                                  |                                        |                              |
 |      | tree depended on where it ran.   |          |                                  |                                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
-| C-17 | In the second release run of 1.1 | major    | At the top only: the ECO rounds' | The release run release_1_1b,          | passing in rtl_fix_1: the    |
-|      | (release_1_1b) the top's ECO     |          | setup repairs run with           | continued in its build folder after    | local rounds' flow-mode      |
-|      | rounds stopped four times on     |          | -skip_pin_swap (27c2a30,         | each fix (runs/release_1_1b.rst); the  | edits (5aa6386) and antenna  |
-|      | nets that keep_diode_nets holds  |          | 3992cb5), the workaround that    | freeing, holding and the antenna       | repair at both levels        |
-|      | dont_touch for the repairs,      |          | the OpenROAD issue               | wrapper were also tried on its 7_eco   | (b147ec0) free every         |
+| C-17 | In the second release run of 1.1 | major    | At the top only: the ECO rounds' | The release run release_1_1b,          | passing in rtl_fix_1 and     |
+|      | (release_1_1b) the top's ECO     |          | setup repairs run with           | continued in its build folder after    | rtl_fix_2: the local rounds' |
+|      | rounds stopped four times on     |          | -skip_pin_swap (27c2a30,         | each fix (runs/release_1_1b.rst); the  | flow-mode edits (5aa6386)    |
+|      | nets that keep_diode_nets holds  |          | 3992cb5), the workaround that    | freeing, holding and the antenna       | and antenna repair at both   |
+|      | dont_touch for the repairs,      |          | the OpenROAD issue               | wrapper were also tried on its 7_eco   | levels (b147ec0) free every  |
 |      | since their diodes alone put     |          | "repair_timing / SwapPinsMove    | database.                              | diode-held net and hold it   |
 |      | them over the fanout limit: the  |          | violates dont_touch net          |                                        | again after. The engine's    |
 |      | setup repair's pin swap move     |          | protection and crashes with      |                                        | first ECO round had stopped  |
@@ -512,11 +513,11 @@ The findings are listed below.
 |      | sink mend connected a buffer to  |          | the mend of 9_eco and every      |                                        | before b147ec0. The top's    |
 |      | a held clock net, twice          |          | antenna repair of 8_eco to       |                                        | rounds ran without a stop    |
 |      | (ODB-0373, 8_eco: the flag stays |          | 10_eco free each held net with a |                                        | and its electrical check     |
-|      | in the database, so a net held   |          | diode on it and hold it again    |                                        | passes. The local round's    |
-|      | by 7_eco was not in 8_eco's      |          | after                            |                                        | setup repair still stops on  |
-|      | list); and the third antenna     |          | (flow/fdc_top/diode_hold.tcl;    |                                        | RSZ-0074 (row C-18).         |
-|      | round put a diode on a held net  |          | a64c83b, e91564d, 2a1a79c). The  |                                        |                              |
-|      | (ODB-0373, end of 8_eco). No     |          | engine's rounds are unchanged.   |                                        |                              |
+|      | in the database, so a net held   |          | diode on it and hold it again    |                                        | passes. In rtl_fix_1 the     |
+|      | by 7_eco was not in 8_eco's      |          | after                            |                                        | local round's setup repair   |
+|      | list); and the third antenna     |          | (flow/fdc_top/diode_hold.tcl;    |                                        | stopped on RSZ-0074 (row     |
+|      | round put a diode on a held net  |          | a64c83b, e91564d, 2a1a79c). The  |                                        | C-19); in rtl_fix_2 no round |
+|      | (ODB-0373, end of 8_eco). No     |          | engine's rounds are unchanged.   |                                        | logged a stop.               |
 |      | development run had met them:    |          | Without pin swaps, the top's     |                                        |                              |
 |      | which nets are held follows the  |          | local setup repair then stopped  |                                        |                              |
 |      | layout.                          |          | 10_eco on RSZ-0074, and is left  |                                        |                              |
@@ -524,25 +525,43 @@ The findings are listed below.
 |      |                                  |          | line, as the second load repair  |                                        |                              |
 |      |                                  |          | already was (817bb65).           |                                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
-| C-18 | Directed runs at the ports after | major    | The TAP raises the start request | Engine bench release, seeds 1 and 2,   | passing in make test. Laid   |
-|      | the second release run of 1.1    |          | from the next state at the entry | on both engine builds; top runs mbist, | out in rtl_fix_1: the engine |
-|      | found seven faults: BIST_START   |          | edge. The engine registers a     | framing, counter_saturation, resets    | passes sign-off; the top     |
-|      | not taken when tck stops at 0    |          | release only with out_ready      | and reset_crossing; make               | fails setup (-1.025 ns) and  |
-|      | after the edge that enters       |          | high. The burst ends when        | check-weight-reset (no register that   | hold (-0.023 ns) and one     |
-|      | Run-Test/Idle; the engine taking |          | acceptance is withdrawn. Loop    | reaches the weight bank's functional   | clock pin's slew, for causes |
-|      | ctl_release while out_ready is   |          | and sweep counts saturate on a   | pins through logic has an asynchronous | in the ECO rounds, so the    |
-|      | low and losing the waiting       |          | wider time base. The STATE and   | clear). Each failed on the RTL before  | layout part is open          |
-|      | spectrum; ENABLE cleared for     |          | LOADED views take no hresetn.    | its mend (23 passed, 10 failed). The   | (signoff/pending). A running |
-|      | under 64 cycles leaving the      |          | The weight sweep takes rst_n     | layout run rtl_fix_1.                  | sweep still completes its    |
-|      | burst open, so a block from a    |          | through fdc_reset_retime and     |                                        | writes in the two or three   |
-|      | broken window was output;        |          | uses it synchronously. The       |                                        | clk edges before its own     |
-|      | LOOP_MAX wrapping at 65,536; the |          | access's result travels in a     |                                        | reset asserts, with inputs   |
-|      | first STATUS read after hresetn  |          | three-bit Gray-coded channel     |                                        | from logic that rst_n may    |
-|      | showing OFF and LOADED 0; rst_n  |          | state (61500e1, 11acbb9,         |                                        | already have cleared; this   |
-|      | clearing the weight bank's       |          | 6328c44).                        |                                        | is not tested.               |
+| C-18 | Directed runs at the ports after | major    | The TAP raises the start request | Engine bench release, seeds 1 and 2,   | passing in make test and     |
+|      | the second release run of 1.1    |          | from the next state at the entry | on both engine builds; top runs mbist, | laid out: the engine passes  |
+|      | found seven faults: BIST_START   |          | edge. The engine registers a     | framing, counter_saturation, resets    | sign-off in rtl_fix_1 and    |
+|      | not taken when tck stops at 0    |          | release only with out_ready      | and reset_crossing; make               | the top in rtl_fix_2 (setup  |
+|      | after the edge that enters       |          | high. The burst ends when        | check-weight-reset (no register that   | +0.016 ns, hold +0.082 ns),  |
+|      | Run-Test/Idle; the engine taking |          | acceptance is withdrawn. Loop    | reaches the weight bank's functional   | after the ECO fixes of row   |
+|      | ctl_release while out_ready is   |          | and sweep counts saturate on a   | pins through logic has an asynchronous | C-19. A running sweep still  |
+|      | low and losing the waiting       |          | wider time base. The STATE and   | clear). Each failed on the RTL before  | completes its writes in the  |
+|      | spectrum; ENABLE cleared for     |          | LOADED views take no hresetn.    | its mend (23 passed, 10 failed). The   | two or three clk edges       |
+|      | under 64 cycles leaving the      |          | The weight sweep takes rst_n     | layout runs rtl_fix_1 (both levels)    | before its own reset         |
+|      | burst open, so a block from a    |          | through fdc_reset_retime and     | and rtl_fix_2 (the top's local         | asserts, with inputs from    |
+|      | broken window was output;        |          | uses it synchronously. The       | rounds).                               | logic that rst_n may already |
+|      | LOOP_MAX wrapping at 65,536; the |          | access's result travels in a     |                                        | have cleared; this is not    |
+|      | first STATUS read after hresetn  |          | three-bit Gray-coded channel     |                                        | tested.                      |
+|      | showing OFF and LOADED 0; rst_n  |          | state (61500e1, 11acbb9,         |                                        |                              |
+|      | clearing the weight bank's       |          | 6328c44).                        |                                        |                              |
 |      | address and mask between clk     |          |                                  |                                        |                              |
 |      | edges, inside the SRAM's hold    |          |                                  |                                        |                              |
 |      | window; and rst_n while a        |          |                                  |                                        |                              |
 |      | refusal crosses back turning it  |          |                                  |                                        |                              |
 |      | into OKAY.                       |          |                                  |                                        |                              |
++------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
+| C-19 | In the development run rtl_fix_1 | major    | Each top local round removes     | The development run rtl_fix_2 from     | passing in rtl_fix_2:        |
+|      | the top missed setup by 1.025 ns |          | rebuffer chains of five or more  | rtl_fix_1's 8_eco                      | SIGNOFF PASS, setup +0.016   |
+|      | behind a chain of 34 rebuffer    |          | in the database and its setup    | (runs/rtl_fix_2.rst), with sign-off on | ns, hold +0.082 ns, worst    |
+|      | cells (about 3.9 ns) that the    |          | repair inserts no buffer         | 10_eco at 66c3d01 (setup -0.362 ns,    | clock pin 133.28 ps. The six |
+|      | setup repairs of the route stage |          | (62b9dda, 66c3d01); weak drivers | five pins over their slew or load      | delayed capture clock pins   |
+|      | and the full ECO rounds had      |          | on paths within 0.1 ns of        | limits, one clock pin at 185.47 ps)    | add skew, and flat timing's  |
+|      | strung on a side branch into the |          | missing are sized to buf_16 or   | and on 11_eco at 4e52354; make         | spread (1.442 ns) and pair   |
+|      | weight sweep's right_b product   |          | get a buf_8 beside them; the     | check-flat-timing.                     | skew (1.051 ns) stay open    |
+|      | registers, hold by 0.023 ns at   |          | clock mend runs in 9_eco and     |                                        | (signoff/pending). Each      |
+|      | u_sram_weight's A_DIN[59], and   |          | 10_eco; a third local round,     |                                        | local round's own edits are  |
+|      | clock slew at one pin after the  |          | 11_eco, reads 10_eco's           |                                        | extracted only by the next   |
+|      | last local round's rerouting;    |          | extraction and is the final      |                                        | round, so the final round's  |
+|      | that round's setup repair had    |          | stage (b026603); it puts each    |                                        | edits are judged by sign-off |
+|      | stopped on RSZ-0074.             |          | clock pin that still misses      |                                        | alone.                       |
+|      |                                  |          | setup behind up to three buf_2   |                                        |                              |
+|      |                                  |          | within its hold and launch       |                                        |                              |
+|      |                                  |          | margins (3a76d4b).               |                                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+

@@ -10,55 +10,53 @@ levels: the transform engine `fdc_engine`, hardened once and placed four
 times, and the top level `fdc_top` with the weight sweep, slicer, sequencer,
 AHB-Lite registers, test access port, memory BIST and four single-port SRAMs.
 
-![Routed top level](runs/img/fdc_top_10_eco.png)
+![Routed top level](runs/img/fdc_top_11_eco.png)
 
-The picture shows the routed top level at its final stage (10_eco of the
-development run rtl_fix_1, top at commit c3da64f, the engines drawn as
+The picture shows the routed top level at its final stage (11_eco of the
+development run rtl_fix_2, made at commit 3a76d4b, the engines drawn as
 their abstracts): the four engines in the north, the band with the top
 logic and its four SRAMs in the south, and the side margins that carry the
 engines' pins and clock trunks. runs/img/fdc_engine_10_eco.png shows the
-engine's final stage of the same run (commit b147ec0; the engine's inputs
-did not change after it). The earlier pictures are in the history of those
-files.
+engine's final stage of the development run rtl_fix_1 (commit b147ec0;
+the engine's inputs did not change after it). The earlier pictures are in
+the history of the runs/img folder.
 
 ## Status
 
 The RTL carries the mends of seven faults found by directed simulation
 at the ports (review row C-18), each with a test that failed before it.
 Both levels were laid out again with them in the development run rtl_fix_1
-(runs/rtl_fix_1.rst), in the working build folder and not from a fresh
-clone: the engine's stages at b147ec0, the top's at c3da64f. The
-engine's sign-off ran at 95effe2, the top's and the own checks at ff66747,
-which changes only the engine's recorded figures.
+(runs/rtl_fix_1.rst): the engine's stages at b147ec0, the top's at
+c3da64f. The top's local ECO rounds were then run again, with a third
+round, in the development run rtl_fix_2 (runs/rtl_fix_2.rst): 9_eco and
+10_eco at b026603, 11_eco at 3a76d4b. Both runs used the working build
+folder, not a fresh clone.
 
 - **fdc_engine: SIGNOFF PASS** (29 checks, lock included; setup +0.143
-  ns, hold +0.081 ns), with its figures renewed in runs/signoff.csv.
-- **fdc_top is not signed off.** Its sign-off on 10_eco (at ff66747)
-  ended SIGNOFF FAIL: 25 passed; failed: mutants, crossings, electrical;
-  open: slack, clocks, record. The three failures were in the project's
-  configuration and tests, not the layout, and pass in runs of those
-  checks alone after their fixes (crossings 10 of 10 and electrical 28 of
-  28 at 345ba6f, mutants 26 of 30 at 76755dd). Open, in `signoff/pending`:
-  setup -1.025 ns on 18 endpoints behind a chain of 34 rebuffer cells
-  that the ECO rounds left, with the last round's setup repair stopped by
-  RSZ-0074; hold -0.023 ns at u_sram_weight's A_DIN[59]; one clock pin at
-  174.19 ps against 150 ps; and the record, which follows the slack. DRC
-  (clean, 3,697 s), LVS, antenna, IR (0.34%), gatesim (24 of 24) and the
-  other checks pass.
-- Own checks on rtl_fix_1 (make signoff-checks at ff66747): scan shift,
-  four-state, netlist BIST, power (idle 6.0%, single-branch 76.4%, 95.6%
-  of flip-flops gated) and SRAM enables pass. Flat timing fails: insertion
-  4.487 ns is met, but the arrival spread is 1.535 ns and the timed-pair
-  skew 1.139 ns against 0.7 ns, the latest sinks being the delay banks'
-  control registers, whose clock also has the slew miss; setup and hold
-  are those of the top. The engine model, IR and TopMetal2 spacing
-  pass.
+  ns, hold +0.081 ns) on its 10_eco in rtl_fix_1, sign-off at 95effe2,
+  with its figures renewed in runs/signoff.csv.
+- **fdc_top: SIGNOFF PASS** (30 checks, lock included; setup +0.016 ns,
+  hold +0.082 ns, worst clock pin 133.28 ps at the typical corner, DRC
+  clean in 3,853 s, LVS, IR 0.34%) on its 11_eco in rtl_fix_2, sign-off
+  at 4e52354 with --record, which renewed its figures in
+  runs/signoff.csv. The third local round puts six capture clock pins
+  that still missed setup behind one to three buf_2 each.
+- Own checks on rtl_fix_2 (make signoff-checks at 4e52354): scan shift,
+  four-state, netlist BIST, power (idle 6.0%, single-branch 76.5%, 95.6%
+  of flip-flops gated), SRAM enables, the engine model, IR and TopMetal2
+  spacing pass. Flat timing fails and is listed in `signoff/pending`:
+  insertion 4.392 ns, setup +0.016 ns and hold +0.081 ns are met, but the
+  arrival spread is 1.442 ns and the timed-pair skew 1.051 ns against
+  0.7 ns, the latest sink being a delay bank control register
+  (u_weight_sweep.u_spectrum_delay.dly_mem_we[0]).
 - Function: `make test` passes (35 passed at 76755dd). Sign-off's
   function checks pass at both levels (top mutants 26 of 30). Four top
   survivors remain: two change only an engine clock-gate enable
   (`make check-gate-enable` shows that those flags load nothing else),
   one reloads the word it has just read, and one needs an inverse
   transform's spectrum to wait in T1, which no traffic tried produced.
+- Not done: neither development run is a release run from a fresh clone,
+  and no release was cut from these commits.
 
 Release 1.0 (commit 4e11b5b, runs/release_1_0.rst) remains the last
 release that passes sign-off at both levels. Release 1.1's runs
@@ -67,53 +65,55 @@ The best clock figures so far come from development runs from copies of
 release_1_1's build folder (runs/clock_attempt_5.rst): top_mend_fix read
 an arrival spread of 0.986 ns and an insertion of 4.038 ns.
 
-The table gives each target against the figure of the development run
-rtl_fix_1 (engine at b147ec0, top at c3da64f, sign-off and own checks
-at 95effe2 and ff66747) unless a row names another run.
+The table gives each target against the figure of the development runs
+rtl_fix_1 for the engine (stages at b147ec0, sign-off at 95effe2) and
+rtl_fix_2 for the top and the flat checks (final stage at 3a76d4b,
+sign-off and own checks at 4e52354) unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, one block per branch | 640 cycles | 640 (bench_block_cycles) | rtl_fix_1, sign-off bench at both levels |
+| Throughput, one block per branch | 640 cycles | 640 (bench_block_cycles) | rtl_fix_1 and rtl_fix_2, sign-off bench at both levels |
 | Error spectrum after the last sample | 2,400 cycles | 2,333 (bench_loop_cycles), one sample per 5 cycles | same |
 | Bit-exact output against the model | every symbol | every run of both benches; 12,800 symbols in `make bench-long` | `make test` at 76755dd (35 passed); h3_top (18d1ee2) for `make bench-long` |
 | Engine placed setup WNS, slow, 5% OCV | -0.375 ns | -0.020 ns in the flow's report (TNS -0.036 ns), placed without timing weights after RSZ-2008 | rtl_fix_1, 3_place |
 | Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | -0.602 ns in the flow's report (TNS -11.634 ns), open at placement (review row C-13) | rtl_fix_1, 3_place |
 | Engine setup / hold after routing, all modes and corners | 0 ns | +0.143 ns / +0.081 ns | rtl_fix_1, SIGNOFF PASS |
-| Top setup / hold after routing, all modes and corners | 0 ns | -1.025 ns (18 endpoints from the delay banks' capture registers to u_products, behind a chain of 34 rebuffer cells) / -0.023 ns (u_sram_weight's A_DIN[59], fast), open | rtl_fix_1, top sign-off |
-| Clock pin slew, typical corner | 150 ps | engine 117.72 ps; top 174.19 ps at u_weight_sweep.u_spectrum_delay.dly_mem_we[1], 1 of 3,631 pins over, open | rtl_fix_1 |
-| Signal slew and load, every mode and corner | the cells' limits | within them at both levels | rtl_fix_1, sign-off's electrical check |
-| Port skew at the clk port registers | 0.5 ns | engine 0.348 ns; top 0.210 ns | rtl_fix_1 |
-| Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 4.487 ns slow, met (latest u_weight_sweep.u_spectrum_delay.dly_mem_we[0]'s clock pin) | rtl_fix_1, `make check-flat-timing` |
-| Skew across the hierarchy (flat) | 0.7 ns | 1.535 ns arrival spread and 1.139 ns on timed pairs (slow; fast 0.876 ns and 0.706 ns), open, the worst pair from u_rst_sweep.held to the delay-bank control registers; across the engines' boundary 0.542 ns | same |
-| Engine timing model against flat timing, every engine pin | 0.05 ns optimistic, 0.15 ns pessimistic | 0.017 ns pessimistic (setup in) to 0.018 ns optimistic (setup out), func, shift and mbist | rtl_fix_1, `make check-engine-model` |
+| Top setup / hold after routing, all modes and corners | 0 ns | +0.016 ns (slow) / +0.082 ns (fast) | rtl_fix_2, SIGNOFF PASS |
+| Clock pin slew, typical corner | 150 ps | engine 117.72 ps; top 133.28 ps | engine rtl_fix_1; top rtl_fix_2 |
+| Signal slew and load, every mode and corner | the cells' limits | within them at both levels | rtl_fix_1 and rtl_fix_2, sign-off's electrical check |
+| Port skew at the clk port registers | 0.5 ns | engine 0.348 ns; top 0.210 ns | engine rtl_fix_1; top rtl_fix_2 |
+| Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 4.392 ns slow, met (latest u_weight_sweep.u_spectrum_delay.dly_mem_we[0]'s clock pin) | rtl_fix_2, `make check-flat-timing` |
+| Skew across the hierarchy (flat) | 0.7 ns | 1.442 ns arrival spread and 1.051 ns on timed pairs (slow; fast 0.805 ns and 0.642 ns), open, the worst pair from u_rst_sweep.held to dly_mem_we[0]; across the engines' boundary 0.544 ns | same |
+| Engine timing model against flat timing, every engine pin | 0.05 ns optimistic, 0.15 ns pessimistic | 0.017 ns pessimistic (setup in) to 0.018 ns optimistic (setup out), func, shift and mbist | rtl_fix_2, `make check-engine-model` |
 | Static IR drop, engine share at full load | 0.6% | 0.052% (0.627 mV) | rtl_fix_1, engine sign-off |
-| Static IR drop, top share at full load | 1.0% | 0.34% VSS (4.05 mV), 0.30% VDD (3.58 mV) | rtl_fix_1, top sign-off's IR check and `make check-ir` |
-| Idle and single-branch standard-cell power | 15%, 80% of full load | 6.0% and 76.4% (165.6 mW of standard cells at full load, typical corner) | rtl_fix_1, `make check-power` |
+| Static IR drop, top share at full load | 1.0% | 0.34% VSS (4.05 mV), 0.29% VDD (3.53 mV) | rtl_fix_2, top sign-off's IR check and `make check-ir` |
+| Idle and single-branch standard-cell power | 15%, 80% of full load | 6.0% and 76.5% (165.5 mW of standard cells at full load, typical corner) | rtl_fix_2, `make check-power` |
 | Flip-flops behind a clock gate | 90% | 95.6% (flat share, `make check-clock-gates` within check-power) | same |
-| DRC | clean | engine 0 (593 s); top 0 (3,697 s) | rtl_fix_1 |
-| LVS | clean | engine pass; top pass | rtl_fix_1 |
-| TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um | rtl_fix_1, `make check-tm2` |
-| No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks in single-branch | rtl_fix_1, `make check-sram-enable` |
+| DRC | clean | engine 0 (593 s); top 0 (3,853 s) | engine rtl_fix_1; top rtl_fix_2 |
+| LVS | clean | engine pass; top pass | engine rtl_fix_1; top rtl_fix_2 |
+| TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um | rtl_fix_2, `make check-tm2` |
+| No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks in single-branch | rtl_fix_2, `make check-sram-enable` |
 | Die area (outline at RTL freeze) | engine 1,110,418 um2, top 9,880,461 um2 | 1,480.32 x 750.12 um and 3,849.60 x 2,566.62 um, at the goal | release_1_1b |
-| Antennas | clean | engine 0 nets; top 0 nets (sign-off's antenna check; the engine abstract carries antenna areas for its pins) | rtl_fix_1 |
-| Scan shift through every chain (DR-3) | pass | pass, 2 engine and 12 top chains, 403 reset nets probed at the top | rtl_fix_1, `make check-scan-shift` |
-| Four-state, control outputs after reset | no X | no X at either level | rtl_fix_1, `make check-four-state` |
-| Memory BIST on all 20 SRAMs, final netlists | pass | pass (flat top with engine netlists, 20 SRAMs) | rtl_fix_1, `make check-netlist-bist` |
-| Gate-level simulation of the benches | pass | engine pass (22 of 22 items); top pass (24 of 24 items) | rtl_fix_1 |
-| Mutants caught, all modules / control | 85% / 70% | engine 90% / 90%; top 86.667% (26 of 30) / 75% (15 of 20) | engine rtl_fix_1; top signoff run --only at 76755dd |
-| Line and branch coverage | 90% | engine 100% / 100%; top 98.3% / 97.4% | rtl_fix_1 |
+| Antennas | clean | engine 0 nets; top 0 nets (sign-off's antenna check; the engine abstract carries antenna areas for its pins) | engine rtl_fix_1; top rtl_fix_2 |
+| Scan shift through every chain (DR-3) | pass | pass, 2 engine and 12 top chains, 403 reset nets probed at the top | rtl_fix_2, `make check-scan-shift` |
+| Four-state, control outputs after reset | no X | no X at either level | rtl_fix_2, `make check-four-state` |
+| Memory BIST on all 20 SRAMs, final netlists | pass | pass (flat top with engine netlists, 20 SRAMs) | rtl_fix_2, `make check-netlist-bist` |
+| Gate-level simulation of the benches | pass | engine pass (22 of 22 items); top pass (24 of 24 items) | engine rtl_fix_1; top rtl_fix_2 |
+| Mutants caught, all modules / control | 85% / 70% | engine 90% / 90%; top 86.667% (26 of 30) / 75% (15 of 20) | engine rtl_fix_1; top rtl_fix_2 |
+| Line and branch coverage | 90% | engine 100% / 100%; top 98.4% / 97.5% | engine rtl_fix_1; top rtl_fix_2 |
 | Engine size | 17,000 planned | 32,776 cells synthesized (24,942 logic cells and 1,842 registers by sign-off's count), 30,974 placed by sign-off's count, two butterfly units | rtl_fix_1 |
-| Top size | 16,000 planned | 41,205 cells synthesized; sign-off's size check passes (32,802 logic cells by its count) | rtl_fix_1 |
+| Top size | 16,000 planned | 41,205 cells synthesized; sign-off's size check passes (32,802 logic cells by its count) | rtl_fix_2 |
 
 How the engine came to route and close is in runs/closure_3.rst, the
 clock structure in runs/clock_attempt_4.rst and runs/clock_attempt_5.rst,
 the release runs in runs/release_1_0.rst, runs/release_1_1.rst and
-runs/release_1_1b.rst, and the changes after RTL freeze in rows C-1 to
-C-17 of doc/design_review.rst. Open items, each with its cause, are
+runs/release_1_1b.rst, the layout with the seven fault mends in
+runs/rtl_fix_1.rst and runs/rtl_fix_2.rst, and the changes after RTL
+freeze in rows C-1 to C-19 of doc/design_review.rst. Open items, each with its cause, are
 listed in `signoff/pending`; release_1_1's figures are in its record.
 
-CI (`.ci/run`, empty HOME, fresh clone) passed on 77aca37, 82ac8c5 and
-cc98034. It failed on b147ec0, whose RTL mends moved the top's mutant draw
+CI (`.ci/run`, empty HOME, fresh clone) passed on 77aca37, 82ac8c5,
+cc98034 and 074621b. It failed on b147ec0, whose RTL mends moved the top's mutant draw
 to 25 of 30 caught; the tests of 76755dd catch 26.
 
 ## RTL freeze
