@@ -177,8 +177,8 @@ taps.
 =================
 
 make views writes the views of both levels into build/handoff/fdc_engine/
-and build/handoff/fdc_top/ from each level's final stage (10_eco), once
-sign-off has run on that stage. It builds no stage. It stops if a final
+and build/handoff/fdc_top/ from each level's final stage (the engine's
+10_eco, the top's 11_eco), once sign-off has run on that stage. It builds no stage. It stops if a final
 database, its stream or sign-off's run is missing, or if sign-off judged
 another database or stream, and a failed run leaves no level folder. Each
 timing model is written in an OpenROAD session of its own for one corner,
