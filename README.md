@@ -49,12 +49,14 @@ folder, not a fresh clone.
   arrival spread is 1.442 ns and the timed-pair skew 1.051 ns against
   0.7 ns, the latest sink being a delay bank control register
   (u_weight_sweep.u_spectrum_delay.dly_mem_we[0]).
-- Function: `make test` passes (35 passed at 76755dd). Sign-off's
+- Function: `make test` passes (35 passed at 7e1f2f3). Sign-off's
   function checks pass at both levels (top mutants 26 of 30). Four top
   survivors remain: two change only an engine clock-gate enable
   (`make check-gate-enable` shows that those flags load nothing else),
   one reloads the word it has just read, and one needs an inverse
   transform's spectrum to wait in T1, which no traffic tried produced.
+- make views wrote both levels' hand-off views from these final stages
+  (the top's from 11_eco) at 7e1f2f3.
 - Not done: neither development run is a release run from a fresh clone,
   and no release was cut from these commits.
 
@@ -74,7 +76,7 @@ sign-off and own checks at 4e52354) unless a row names another run.
 |---|---|---|---|
 | Throughput, one block per branch | 640 cycles | 640 (bench_block_cycles) | rtl_fix_1 and rtl_fix_2, sign-off bench at both levels |
 | Error spectrum after the last sample | 2,400 cycles | 2,333 (bench_loop_cycles), one sample per 5 cycles | same |
-| Bit-exact output against the model | every symbol | every run of both benches; 12,800 symbols in `make bench-long` | `make test` at 76755dd (35 passed); h3_top (18d1ee2) for `make bench-long` |
+| Bit-exact output against the model | every symbol | every run of both benches; 12,800 symbols in `make bench-long` | `make test` at 7e1f2f3 (35 passed); h3_top (18d1ee2) for `make bench-long` |
 | Engine placed setup WNS, slow, 5% OCV | -0.375 ns | -0.020 ns in the flow's report (TNS -0.036 ns), placed without timing weights after RSZ-2008 | rtl_fix_1, 3_place |
 | Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | -0.602 ns in the flow's report (TNS -11.634 ns), open at placement (review row C-13) | rtl_fix_1, 3_place |
 | Engine setup / hold after routing, all modes and corners | 0 ns | +0.143 ns / +0.081 ns | rtl_fix_1, SIGNOFF PASS |
