@@ -29,8 +29,8 @@ of 1.1, one (C-18) from directed simulations at the ports after it, and one
 The status column gives the result of the test or run named in the row,
 from make test for the bench runs and from the run named in the row
 (release_1_0, commit 4e11b5b, release_1_1, commit 1ecf315, release_1_1b,
-or the development runs rtl_fix_1 and rtl_fix_2) for sign-off and the project's own
-checks on the layout, or says that it has not been run.
+or the development runs rtl_fix_1 and rtl_fix_2) for sign-off and the
+project's own checks on the layout, or says that it has not been run.
 
 The findings are listed below. The top bench runs are named by their test
 argument (+test=NAME), and the thirteen top runs and the engine runs are
