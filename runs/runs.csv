@@ -150,3 +150,4 @@ rtl_fix_2_9_eco,2026-12-28,b026603,fdc_top,9_eco_signoff_extraction,-0.376,-0.88
 rtl_fix_2_10_eco,2026-12-28,b026603,fdc_top,10_eco_signoff_extraction,-0.259,-0.627,0.074,,,
 rtl_fix_2,2026-12-28,3a76d4b,fdc_top,11_eco_signoff_pass_30_checks_record_renewed_at_4e52354,0.016,0.000,0.082,,0,679135
 rtl_fix_2_flat,2026-12-28,b147ec0/3a76d4b,flat,10_eco/11_eco_spread_1.442_insertion_4.392,0.016,0.000,0.081,,,
+rtl_fix_2_11_eco_first,2026-12-28,b026603,fdc_top,11_eco_stopped_by_hand_before_its_end_for_3a76d4b,,,,,,
