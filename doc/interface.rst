@@ -631,7 +631,11 @@ testbench must accept either.
 | host weight access against a   | The sweep has the weight bank. With S the clk cycle of sw_start (T+601 |
 | sweep                          | of the block in steady state), an access whose address phase falls in  |
 |                                | cycle S-6 or earlier is served before that sweep, and one in S-5 or    |
-|                                | S-4 may be served before or after it. A later access waits until the   |
+|                                | S-4 may be served before or after it. An access whose address phase    |
+|                                | falls in the last data cycle of another crossing access reaches the    |
+|                                | clk domain later, once that access's handshake has returned to idle:   |
+|                                | it is served before the sweep from S-12 or earlier, and may be served  |
+|                                | before or after it from S-11 to S-7. A later access waits until the    |
 |                                | sweep has ended. A sweep is never delayed, because a host access uses  |
 |                                | the port for one cycle and the sweep's first weight read comes seven   |
 |                                | cycles after sw_start.                                                 |

@@ -59,47 +59,45 @@ block's mode.
 
 fdc_top contains the units listed below. Each is one module in its own file.
 
-+---------------------------------+--------------------+--------+-------------+------------+
-| Unit                            | Module             | Cells  | Logic cells | Area (um2) |
-+=================================+====================+========+=============+============+
-| u_weight_sweep                  | fdc_weight_sweep   | 24,296 | 19,706      | 284,977    |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_weight_sweep.u_products       | fdc_sweep_products | 16,056 | 12,909      | 175,877    |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_weight_sweep.u_update         | fdc_update         | 4,347  | 3,482       | 46,329     |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_weight_sweep.u_combine        | fdc_combine        | 1,918  | 1,680       | 21,139     |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_weight_sweep.u_spectrum_delay | fdc_spectrum_delay | 722    | 675         | 18,830     |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_slicer                        | fdc_slicer         | 10,049 | 8,073       | 108,884    |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_sequencer                     | fdc_sequencer      | 2,768  | 2,328       | 49,467     |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_mbist                         | fdc_mbist          | 1,047  | 838         | 22,994     |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_registers                     | fdc_registers      | 748    | 652         | 18,994     |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_registers.u_*_sync (4)        | fdc_event_sync     | 76     | 64          | 1,981      |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_tap                           | fdc_tap            | 504    | 435         | 10,094     |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_sample_in                     | fdc_sample_in      | 371    | 272         | 10,768     |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_rst_* (3)                     | fdc_reset_sync     | 21     | 15          | 435        |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_sram_* (4)                    | fdc_sram_1p_256x64 | 12     | 0           | 87         |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_rst_sweep                     | fdc_reset_retime   | 7      | 5           | 145        |
-+---------------------------------+--------------------+--------+-------------+------------+
-| u_cg_* (4)                      | fdc_clock_gate     | 4      | 4           | 123        |
-+---------------------------------+--------------------+--------+-------------+------------+
-| fdc_top, own logic              | fdc_top            | 10     | 2           | 76         |
-+---------------------------------+--------------------+--------+-------------+------------+
-| total, hierarchy kept           |                    | 39,837 | 32,330      | 507,045    |
-+---------------------------------+--------------------+--------+-------------+------------+
-| total, flat netlist             |                    | 41,205 | 28,159      | 523,104    |
-+---------------------------------+--------------------+--------+-------------+------------+
++--------------------+--------------------+-------------------------------------------------------------+
+| Instance           | Module             | Function                                                    |
++====================+====================+=============================================================+
+| u_sample_in        | fdc_sample_in      | framing by smp_start, tag capture, window writes to         |
+|                    |                    | u_eng_xa and u_eng_xb                                       |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_eng_xa, u_eng_xb | fdc_engine         | branch transforms, overlap-save windows                     |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_weight_sweep     | fdc_weight_sweep   | weight bank read, update, combine and write-back at one     |
+|                    |                    | access per cycle                                            |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_products         | fdc_sweep_products | complex multipliers shared by update and combine            |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_update           | fdc_update         | update from E(n-3) and X(n-3), step exponent tracking, fade |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_combine          | fdc_combine        | Y = W_A X_A + W_B X_B, written to u_eng_ifft in natural bin |
+|                    |                    | order                                                       |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_spectrum_delay   | fdc_spectrum_delay | three delay banks holding X_A and X_B of blocks n-1 to n-3  |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_eng_ifft         | fdc_engine         | inverse transform of Y                                      |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_slicer           | fdc_slicer         | soft symbols, decision and error scaling per tag            |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_eng_err          | fdc_engine         | error transform, zero-padded window                         |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_sequencer        | fdc_sequencer      | block schedule, tag and mode pipeline, engine control,      |
+|                    |                    | states, clock enables, counters                             |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_registers        | fdc_registers      | AHB-Lite slave, control and status, clock-domain crossings  |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_rst_sweep        | fdc_reset_retime   | the weight sweep's reset, asserted and released on clk      |
+|                    |                    | edges                                                       |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_tap              | fdc_tap            | IEEE 1149.1 test access port                                |
++--------------------+--------------------+-------------------------------------------------------------+
+| u_mbist            | fdc_mbist          | March C- on the top SRAMs, start and collection of the      |
+|                    |                    | engines' BIST                                               |
++--------------------+--------------------+-------------------------------------------------------------+
 
 u_spectrum_delay, u_products, u_update and u_combine sit inside
 u_weight_sweep, and fdc_registers uses fdc_event_sync for its sticky events. The top
@@ -159,7 +157,7 @@ cells in the engine and 32,802 in the top (buffers and ties aside).
 The flat netlists give no figure per unit, so the units were sized by a
 second synthesis that keeps the hierarchy (flow/lib/unit_size.tcl), with the
 steps, Liberty, ABC script and parameters of the flow's synthesis, on the
-release sources. A unit's row includes the rows named after it with a
+sources of the run rtl_fix_1. A unit's row includes the rows named after it with a
 dot. Library wrappers and copies of a unit that sit in the same parent share
 a row, with their number in parentheses. The engine's units are given below.
 
@@ -192,41 +190,43 @@ The top's units are given below, with the engines as black boxes.
 +---------------------------------+--------------------+--------+-------------+------------+
 | Unit                            | Module             | Cells  | Logic cells | Area (um2) |
 +=================================+====================+========+=============+============+
-| u_weight_sweep                  | fdc_weight_sweep   | 24,123 | 19,625      | 285,214    |
+| u_weight_sweep                  | fdc_weight_sweep   | 24,296 | 19,706      | 284,977    |
 +---------------------------------+--------------------+--------+-------------+------------+
-| u_weight_sweep.u_products       | fdc_sweep_products | 15,948 | 12,866      | 176,097    |
+| u_weight_sweep.u_products       | fdc_sweep_products | 16,056 | 12,909      | 175,877    |
 +---------------------------------+--------------------+--------+-------------+------------+
-| u_weight_sweep.u_update         | fdc_update         | 4,480  | 3,590       | 47,559     |
+| u_weight_sweep.u_update         | fdc_update         | 4,347  | 3,482       | 46,329     |
 +---------------------------------+--------------------+--------+-------------+------------+
 | u_weight_sweep.u_combine        | fdc_combine        | 1,918  | 1,680       | 21,139     |
 +---------------------------------+--------------------+--------+-------------+------------+
 | u_weight_sweep.u_spectrum_delay | fdc_spectrum_delay | 722    | 675         | 18,830     |
 +---------------------------------+--------------------+--------+-------------+------------+
-| u_slicer                        | fdc_slicer         | 10,042 | 8,073       | 108,855    |
+| u_slicer                        | fdc_slicer         | 10,049 | 8,073       | 108,884    |
 +---------------------------------+--------------------+--------+-------------+------------+
-| u_sequencer                     | fdc_sequencer      | 2,862  | 2,405       | 49,574     |
+| u_sequencer                     | fdc_sequencer      | 2,768  | 2,328       | 49,467     |
 +---------------------------------+--------------------+--------+-------------+------------+
-| u_mbist                         | fdc_mbist          | 1,034  | 841         | 22,967     |
+| u_mbist                         | fdc_mbist          | 1,047  | 838         | 22,994     |
 +---------------------------------+--------------------+--------+-------------+------------+
-| u_registers                     | fdc_registers      | 768    | 663         | 18,896     |
+| u_registers                     | fdc_registers      | 748    | 652         | 18,994     |
 +---------------------------------+--------------------+--------+-------------+------------+
 | u_registers.u_*_sync (4)        | fdc_event_sync     | 76     | 64          | 1,981      |
 +---------------------------------+--------------------+--------+-------------+------------+
-| u_tap                           | fdc_tap            | 532    | 457         | 10,257     |
+| u_tap                           | fdc_tap            | 504    | 435         | 10,094     |
 +---------------------------------+--------------------+--------+-------------+------------+
-| u_sample_in                     | fdc_sample_in      | 370    | 271         | 10,756     |
+| u_sample_in                     | fdc_sample_in      | 371    | 272         | 10,768     |
 +---------------------------------+--------------------+--------+-------------+------------+
 | u_rst_* (3)                     | fdc_reset_sync     | 21     | 15          | 435        |
 +---------------------------------+--------------------+--------+-------------+------------+
 | u_sram_* (4)                    | fdc_sram_1p_256x64 | 12     | 0           | 87         |
 +---------------------------------+--------------------+--------+-------------+------------+
+| u_rst_sweep                     | fdc_reset_retime   | 7      | 5           | 145        |
++---------------------------------+--------------------+--------+-------------+------------+
 | u_cg_* (4)                      | fdc_clock_gate     | 4      | 4           | 123        |
 +---------------------------------+--------------------+--------+-------------+------------+
-| fdc_top, own logic              | fdc_top            | 8      | 1           | 62         |
+| fdc_top, own logic              | fdc_top            | 10     | 2           | 76         |
 +---------------------------------+--------------------+--------+-------------+------------+
-| total, hierarchy kept           |                    | 39,776 | 32,355      | 507,226    |
+| total, hierarchy kept           |                    | 39,837 | 32,330      | 507,045    |
 +---------------------------------+--------------------+--------+-------------+------------+
-| total, flat netlist             |                    | 41,322 | 28,267      | 531,339    |
+| total, flat netlist             |                    | 41,205 | 28,159      | 523,104    |
 +---------------------------------+--------------------+--------+-------------+------------+
 
 The totals with the hierarchy kept are 5,348 cells below the flat netlist
