@@ -52,7 +52,7 @@ fdc_top_ECO2          := eco2
 
 # Each level's final stage, which its GDS, views, sign-off and checks read
 fdc_engine_FINAL      ?= 10_eco
-fdc_top_FINAL         ?= 11_eco
+fdc_top_FINAL         ?= 13_eco
 
 fdc_top_PARAMS        :=
 fdc_top_BLACKBOXES    := fdc_engine
@@ -171,7 +171,7 @@ build/$(1)/8_eco.odb: build/$(1)/7_eco.odb build/signoff/$(1).eco/parasitics/slo
 
 # Stages 9 and 10 keep every wire that their edits do not touch.
 STAMP_$(1)_eco3 := flow/lib/eco_local.tcl flow/lib/eco_finish.tcl flow/lib/diodes.tcl flow/lib/clock_pull.tcl \
-        flow/lib/diode_hold.tcl $(wildcard flow/$(1)/eco_local.tcl flow/$(1)/eco_keep.tcl) \
+        flow/lib/diode_hold.tcl $(wildcard flow/$(1)/eco_local.tcl flow/$(1)/eco_keep.tcl flow/$(1)/clock_balance.tcl) \
         $(if $(filter fdc_top,$(1)),flow/lib/rebuffer.tcl)
 $(call local_round,$(1),8_eco,9_eco)
 $(call local_round,$(1),9_eco,10_eco)
@@ -287,10 +287,14 @@ endef
 
 $(foreach level,$(FLOW_BLOCKS),$(eval $(call flow_level,$(level))))
 
-# The top's third local round
+# The top's third to fifth local rounds
 $(eval $(call local_round,fdc_top,10_eco,11_eco))
-.PHONY: fdc_top-eco5
+$(eval $(call local_round,fdc_top,11_eco,12_eco))
+$(eval $(call local_round,fdc_top,12_eco,13_eco))
+.PHONY: fdc_top-eco5 fdc_top-eco6 fdc_top-eco7
 fdc_top-eco5: build/fdc_top/11_eco.odb
+fdc_top-eco6: build/fdc_top/12_eco.odb
+fdc_top-eco7: build/fdc_top/13_eco.odb
 
 # -----------------------------------------------------------------------------
 # Engine views for the top
