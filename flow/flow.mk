@@ -36,12 +36,18 @@ fdc_engine_LEFS       := $(KIT_SRAMS)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 fdc_engine_GDS        := $(KIT_SRAMS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
 # The top takes two ECO rounds, the second on sign-off's extraction of the
-# first, and then three local rounds (stages 9_eco to 11_eco) that keep
-# every wire they do not touch; the third mends what the second's own edits
-# left, since each round's new nets are first extracted after it (in the
-# development run rtl_fix_2, 10_eco left setup -0.362 ns and five pins over
-# their slew or load limits). Its first round repairs on global routes with the
-# second round's script (flow/lib/eco2.tcl gives the reason). The engine
+# first, and then six local rounds (stages 9_eco to 14_eco) that keep
+# every wire they do not touch. Each round's new nets are first extracted
+# after it, so each mends what the one before left (in the development run
+# rtl_fix_2, 10_eco left setup -0.362 ns and five pins over their slew or
+# load limits). The third local round balances the clk sinks, and the
+# later ones repair setup and hold on their new wire; the last moves the
+# clock pins of registers that still miss, where they arrive well before
+# the tree's middle, to a later net beside them
+# (flow/fdc_top/clock_balance.tcl). In the development run skew_mend,
+# setup went from -0.132 ns after 11_eco to -0.059 and -0.018 ns after
+# 12_eco and 13_eco. The top's first ECO round repairs on global routes
+# with the second round's script (flow/lib/eco2.tcl gives the reason). The engine
 # takes four local rounds: its full reroute after the first round had 357
 # violations left after 13 iterations and 2 h 30 min (engine_clk_1), where a
 # local round took about 10 minutes.
@@ -52,7 +58,7 @@ fdc_top_ECO2          := eco2
 
 # Each level's final stage, which its GDS, views, sign-off and checks read
 fdc_engine_FINAL      ?= 10_eco
-fdc_top_FINAL         ?= 13_eco
+fdc_top_FINAL         ?= 14_eco
 
 fdc_top_PARAMS        :=
 fdc_top_BLACKBOXES    := fdc_engine
@@ -287,14 +293,16 @@ endef
 
 $(foreach level,$(FLOW_BLOCKS),$(eval $(call flow_level,$(level))))
 
-# The top's third to fifth local rounds
+# The top's third to sixth local rounds
 $(eval $(call local_round,fdc_top,10_eco,11_eco))
 $(eval $(call local_round,fdc_top,11_eco,12_eco))
 $(eval $(call local_round,fdc_top,12_eco,13_eco))
-.PHONY: fdc_top-eco5 fdc_top-eco6 fdc_top-eco7
+$(eval $(call local_round,fdc_top,13_eco,14_eco))
+.PHONY: fdc_top-eco5 fdc_top-eco6 fdc_top-eco7 fdc_top-eco8
 fdc_top-eco5: build/fdc_top/11_eco.odb
 fdc_top-eco6: build/fdc_top/12_eco.odb
 fdc_top-eco7: build/fdc_top/13_eco.odb
+fdc_top-eco8: build/fdc_top/14_eco.odb
 
 # -----------------------------------------------------------------------------
 # Engine views for the top

@@ -9,7 +9,7 @@
 
 HANDOFF_DIR    := build/handoff
 HANDOFF_LEVELS := fdc_engine fdc_top
-HANDOFF_STAGES := 6_final 7_eco 8_eco 9_eco 10_eco 11_eco 12_eco 13_eco
+HANDOFF_STAGES := 6_final 7_eco 8_eco 9_eco 10_eco 11_eco 12_eco 13_eco 14_eco
 
 # Sign-off's run on each level's final stage, and the target that makes it
 HANDOFF_SIGNOFF_fdc_engine ?= build/signoff/fdc_engine

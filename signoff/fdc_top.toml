@@ -8,7 +8,7 @@ design  = "designs/fdc_top.json"
 # Each ECO round reads sign-off's extraction of the stage before it, from
 # a run with that stage and only the parasitics.
 [vars]
-stage = "13_eco"
+stage = "14_eco"
 
 [files]
 synth = "build/fdc_top/1_synth.v"

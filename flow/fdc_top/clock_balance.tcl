@@ -349,3 +349,100 @@ proc balance_clock_sinks {lo_ns target_ns hi_ns late_ns wire_ns radius} {
     puts "clock_balance: $chains early chains"
     puts "clock_balance: [hold_diode_nets $freed] of [llength $freed] diode nets held again"
 }
+
+# Registers that still miss setup on the extraction with a capture clock
+# well before the middle of the tree's window: in the development run
+# skew_mend, 13_eco left u_weight_sweep.u_products.right_b[0][50] missing
+# by 0.018 ns, clocked 0.13 ns before the top's median sink and 0.21 ns
+# before the other right_b[0][40] to [49], from a gate clone across the
+# band. Such a clock pin moves to the nearest net within radius um, on the
+# same gating, whose registers arrive after it and no later than the median
+# and 0.1 ns, where its hold at D less 0.15 ns and its setup from Q less
+# 0.1 ns leave room for the move. The pin stays in the tree's window and
+# no cell is added to its clock.
+proc rebalance_missing_captures {radius} {
+    global cb_net_driver cb_net_gating cb_net_loads kit_antenna_cell
+    clock_balance_walk
+
+    # The median of the top's register clock pins, and the mean arrival of
+    # the registers on each clk net
+    set arrivals {}
+    set net_arrival [dict create]
+    foreach net_name [array names cb_net_loads] {
+        set sum 0.0
+        set count 0
+        foreach load $cb_net_loads($net_name) {
+            set cell [get_cells -of_objects $load]
+            if {![regexp {^sg13g2_s?df} [get_property $cell ref_name]]} continue
+            set value [get_property $load arrival_max_rise]
+            lappend arrivals $value
+            set sum [expr {$sum + $value}]
+            incr count
+        }
+        if {$count} {
+            dict set net_arrival $net_name [expr {$sum / $count}]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    puts [format "clock_balance: median register clock arrival %.3f ns" $median]
+
+    sta::redirect_string_begin
+    report_checks -path_delay max -corner slow -slack_max 0 -group_path_count 100 \
+        -endpoint_path_count 1 -format end -digits 4
+    set text [sta::redirect_string_end]
+    set freed [free_diode_nets $kit_antenna_cell]
+    set moved 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/D \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)$} $line -> register slack]} continue
+        set pin [get_pins -quiet $register/CLK]
+        if {$pin eq ""} continue
+        set net_name [get_full_name [get_nets -of_objects $pin]]
+        if {![info exists cb_net_gating($net_name)]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        set hold [get_property [get_pins $register/D] slack_min]
+        set launch [get_property [get_pins $register/Q] slack_max]
+        set room [expr {min($hold - 0.15, $launch - 0.1)}]
+        set at [pin_location $pin]
+        set best ""
+        dict for {candidate value} $net_arrival {
+            if {$candidate eq $net_name || $cb_net_gating($candidate) ne $cb_net_gating($net_name)} continue
+            set shift [expr {$value - $arrival}]
+            if {$shift < -$slack + 0.05 || $value > $median + 0.1 || $shift > $room} continue
+            set distance [clock_balance_distance $at [pin_location $cb_net_driver($candidate)]]
+            if {$distance > $radius} continue
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $candidate $value]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "clock_balance: %s misses by %.3f ns, clock at %.3f ns, no net to move to" $register $slack $arrival]
+            continue
+        }
+        lassign $best distance candidate value
+        set iterm [sta::sta_to_db_pin $pin]
+        set old_net [$iterm getNet]
+        set new_net [sta::sta_to_db_net [get_nets $candidate]]
+        $iterm disconnect
+        $iterm connect $new_net
+        foreach db_net [list $old_net $new_net] {
+            if {[$db_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$db_net getWire]
+            }
+        }
+        puts [format "clock_balance: %s misses by %.3f ns, clock at %.3f ns on %s: moved to %s (registers at %.3f ns, %.0f um), hold %.3f ns at D, setup %.3f ns from Q" \
+            $register $slack $arrival $net_name $candidate $value $distance $hold $launch]
+        incr moved
+    }
+    puts "clock_balance: $moved capture clock pins moved"
+
+    # Moving a pin drops both nets' parasitics in the timer (it then read
+    # setup -8.059 ns on a trial), so the extraction is read again, and the
+    # round times the two nets on their old wire.
+    if {$moved} {
+        global spef_dir
+        read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
+        read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+    }
+    puts "clock_balance: [hold_diode_nets $freed] of [llength $freed] diode nets held again"
+}

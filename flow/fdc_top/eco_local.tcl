@@ -338,8 +338,8 @@ hold_diode_nets $flow_mode_nets
 keep_diode_nets $kit_antenna_cell 8
 read_constraints $block_dir/func.sdc
 
-# The final local round puts the clk sinks back into the tree's window
-# (flow/fdc_top/clock_balance.tcl): far loads whose sinks arrive after
+# The third local round (11_eco) puts the clk sinks back into the tree's
+# window (flow/fdc_top/clock_balance.tcl): far loads whose sinks arrive after
 # 4.12 ns get nets of their own from clock buffers within 150 um, to land
 # near 3.90 ns and by 4.02 ns, and sinks before 3.20 ns go behind buf_2.
 # Both edits are made in the functional mode, ahead of the round's setup
@@ -347,5 +347,14 @@ read_constraints $block_dir/func.sdc
 if {$eco_stage eq "11_eco"} {
     source $block_dir/clock_balance.tcl
     balance_clock_sinks 3.20 3.90 4.02 4.12 0.15 150
+}
+# The last round (14_eco) moves the capture clock pins of registers that
+# still miss setup, where their clock is well before the middle of the
+# tree's window, onto a nearby net of the same gating that arrives later
+# (flow/fdc_top/clock_balance.tcl, rebalance_missing_captures), ahead of
+# its setup repair and on the extraction alone.
+if {$eco_stage eq "14_eco"} {
+    source $block_dir/clock_balance.tcl
+    rebalance_missing_captures 120
 }
 mend_weak_drivers 0.1 0.35 0.03 50
