@@ -24,12 +24,13 @@ those cases, two (C-12, C-13) from the work on that structure, one
 (C-14) from the top's local ECO rounds on it, one (C-15) from the
 release run of 1.1, one (C-16) from running a tree stage again from
 the release run's placement, one (C-17) from the second release run
-of 1.1, one (C-18) from directed simulations at the ports after it, and one
-(C-19) from the top's layout with those mends.
+of 1.1, one (C-18) from directed simulations at the ports after it, one
+(C-19) from the top's layout with those mends, and one (C-20) from that
+layout's clock skew.
 The status column gives the result of the test or run named in the row,
 from make test for the bench runs and from the run named in the row
 (release_1_0, commit 4e11b5b, release_1_1, commit 1ecf315, release_1_1b,
-or the development runs rtl_fix_1 and rtl_fix_2) for sign-off and the
+or the development runs rtl_fix_1, rtl_fix_2 and skew_mend) for sign-off and the
 project's own checks on the layout, or says that it has not been run.
 
 The findings are listed below. The top bench runs are named by their test
@@ -560,8 +561,23 @@ The findings are listed below.
 |      | clock slew at one pin after the  |          | 11_eco, reads 10_eco's           |                                        | extracted only by the next   |
 |      | last local round's rerouting;    |          | extraction and is the final      |                                        | round, so the final round's  |
 |      | that round's setup repair had    |          | stage (b026603); it puts each    |                                        | edits are judged by sign-off |
-|      | stopped on RSZ-0074.             |          | clock pin that still misses      |                                        | alone.                       |
-|      |                                  |          | setup behind up to three buf_2   |                                        |                              |
-|      |                                  |          | within its hold and launch       |                                        |                              |
+|      | stopped on RSZ-0074.             |          | clock pin that still misses      |                                        | alone. skew_mend no longer   |
+|      |                                  |          | setup behind up to three buf_2   |                                        | delays capture clocks        |
+|      |                                  |          | within its hold and launch       |                                        | (C-20).                      |
 |      |                                  |          | margins (3a76d4b).               |                                        |                              |
++------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+
+| C-20 | The layout with the seven RTL    | major    | 11_eco gives each far load of    | make check-flat-timing on the engine's | open in skew_mend: spread    |
+|      | mends (rtl_fix_2) read a flat    |          | such a net a net of its own from | 10_eco and the top's 14_eco of the     | 0.863 ns, pair skew 0.584    |
+|      | arrival spread of 1.442 ns and   |          | a clock buffer of its gating     | development run skew_mend              | ns, insertion 3.927 ns,      |
+|      | 1.051 ns on timed pairs, worse   |          | nearby, takes out SRAM pin       | (runs/skew_mend.rst); the top's        | setup +0.155 ns, hold +0.081 |
+|      | than release_1_1b's 1.024 and    |          | buffers at clock pins and puts   | sign-off at 2561fd5.                   | ns. The top's sign-off fails |
+|      | 0.802 ns. Leaf clk nets beside   |          | two early MBIST sinks behind a   |                                        | electrical: fanout 12 and 10 |
+|      | the delay banks, routed round    |          | buf_2; 12_eco to 14_eco repair   |                                        | at two clock buffers that    |
+|      | the SRAMs with up to 2,064 um of |          | setup on the new wire, and       |                                        | the balance loaded           |
+|      | wire, left dly_mem_we[0], the    |          | 14_eco moves a capture clock pin |                                        | (signoff/pending). A 0.7 ns  |
+|      | delay banks' capture registers   |          | that still misses, well before   |                                        | spread needs an engine       |
+|      | and both SRAMs' clock pins 0.6   |          | the window's middle, to a later  |                                        | change, since the engine     |
+|      | to 1.0 ns after the median sink, |          | net beside it; the capture       |                                        | alone spans 0.713 ns.        |
+|      | and 11_eco put six capture clock |          | delays are retired (1d244e2,     |                                        |                              |
+|      | pins behind buf_2.               |          | 2561fd5).                        |                                        |                              |
 +------+----------------------------------+----------+----------------------------------+----------------------------------------+------------------------------+

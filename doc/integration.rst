@@ -33,35 +33,38 @@ listed below.
 
 The clk tree inside the macro is specified for an insertion delay of at
 most 5.1 ns from the corner pin to every register and SRAM clock pin, with
-a skew of at most 0.7 ns. Release 1.1 meets the insertion and misses the
-skew. Flat timing of both levels at their final stages (make
-check-flat-timing, release run release_1_1) gives the figures below at the
-slow corner, in ns from the clk pin.
+a skew of at most 0.7 ns. The figures below are those of the layout from
+which the hand-off views are written: the engine's 10_eco of the
+development run rtl_fix_1 and the top's 11_eco of the development run
+rtl_fix_2 (runs/rtl_fix_2.rst), by flat timing of both levels (make
+check-flat-timing) at the slow corner, in ns from the clk pin. The
+insertion is met and the skew is not.
 
 +------------------------------------------+-----------+
 | Figure                                   | Slow (ns) |
 +==========================================+===========+
-| Engine clk pins                          | 1.785 to  |
-|                                          | 1.793     |
+| Engine clk pins                          | 1.764 to  |
+|                                          | 1.773     |
 +------------------------------------------+-----------+
-| Latest sink (u_mbist.read_stage1)        | 4.557     |
+| Latest sink (u_weight_sweep.             | 4.392     |
+| u_spectrum_delay.dly_mem_we[0])          |           |
 +------------------------------------------+-----------+
-| Earliest sink (u_sequencer.slc_tag[0])   | 3.083     |
+| Earliest sink (u_mbist.engine_results)   | 2.950     |
 +------------------------------------------+-----------+
-| Arrival spread over every clk sink       | 1.474     |
+| Arrival spread over every clk sink       | 1.442     |
 +------------------------------------------+-----------+
-| Skew on timed pairs                      | 1.212     |
+| Skew on timed pairs                      | 1.051     |
 +------------------------------------------+-----------+
-| Skew on timed pairs across the engines'  | 0.427     |
+| Skew on timed pairs across the engines'  | 0.544     |
 | boundary                                 |           |
 +------------------------------------------+-----------+
 
-The latest sinks are the four SRAMs' clock pins and four MBIST registers
-behind a chain of buffers that the top's second ECO round strung in the
-release run (design review, row C-15); release 1.0 gave an insertion of
-6.880 ns and a spread of 2.218 ns. The chip tree should drive the clk pin
-so that the front end and the decoder see the same latency as the macro's
-registers. No clock leaves the macro.
+The top's final stage is now 14_eco of the development run skew_mend
+(runs/skew_mend.rst), with a latest sink at 3.927 ns, a spread of 0.863 ns
+and 0.584 ns on timed pairs; it has not passed sign-off, and no views are
+written from it. The chip tree should drive the clk pin so that the front
+end and the decoder see the same latency as the macro's registers. No
+clock leaves the macro.
 
 2. Resets
 =========
@@ -178,7 +181,9 @@ taps.
 
 make views writes the views of both levels into build/handoff/fdc_engine/
 and build/handoff/fdc_top/ from each level's final stage (the engine's
-10_eco, the top's 11_eco), once sign-off has run on that stage. It builds no stage. It stops if a final
+10_eco, the top's 14_eco), once sign-off has run on that stage. The views
+handed off so far were written at 7e1f2f3 from the top's 11_eco of
+rtl_fix_2, the last top layout that passed sign-off. It builds no stage. It stops if a final
 database, its stream or sign-off's run is missing, or if sign-off judged
 another database or stream, and a failed run leaves no level folder. Each
 timing model is written in an OpenROAD session of its own for one corner,

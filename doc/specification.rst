@@ -143,15 +143,15 @@ standard-cell areas in the slow-corner Liberty.
 +============+=========+=============+========+============+==============+==============+
 | fdc_engine | 17,000  | 32,776      | 21,681 | 417,297    | 29,776       | 30,830       |
 +------------+---------+-------------+--------+------------+--------------+--------------+
-| fdc_top    | 16,000  | 41,205      | 28,159 | 523,104    | 42,044       | 46,192       |
+| fdc_top    | 16,000  | 41,205      | 28,159 | 523,104    | 42,044       | 46,194       |
 +------------+---------+-------------+--------+------------+--------------+--------------+
 
 All figures are those of the sources of the run rtl_fix_1
 (runs/rtl_fix_1.rst), except the top's final count, which is that of its
-final stage 11_eco in the run rtl_fix_2 (runs/rtl_fix_2.rst); the engine's
+final stage 14_eco in the run skew_mend (runs/skew_mend.rst); the engine's
 final stage is 10_eco. The synthesized ones come from the flow's synthesis
 report, and the placed and final counts from the runs' databases. With four
-engines the macro holds 169,512 final cells, and sign-off counts 24,942 logic
+engines the macro holds 169,514 final cells, and sign-off counts 24,942 logic
 cells in the engine and 32,802 in the top (buffers and ties aside).
 
 The flat netlists give no figure per unit, so the units were sized by a
@@ -1200,7 +1200,12 @@ engine model's min_clock_tree_path and max_clock_tree_path. The flow's
 placement estimates give the wide trunk the platform's narrow clock wire
 and read it late, so in the top's second ECO round, on sign-off's
 extraction, the root's input moves up the trunk or takes delay buffers
-until that holds again. The SRAMs are clocked with the registers. Their
+until that holds again. In the third local round (11_eco), a far load of
+a leaf net whose sinks arrive late gets a net of its own from a clock
+buffer of its gating nearby (flow/fdc_top/clock_balance.tcl), and in the
+last round a capture clock pin that still misses setup and arrives well
+before the middle of the window moves to a later net of its gating beside
+it. The SRAMs are clocked with the registers. Their
 read paths bound in release 1.0 because the buf_4 at each read data pin
 drove up to 0.53 pF of wire round the macro, so the read data pins are
 buffered with buf_16.
@@ -1219,36 +1224,38 @@ every clock runs at 40 ns from its own pin.
 9.5 Measured figures
 --------------------
 
-The parts are compared with the budget below at the slow corner, on
-sign-off's extraction of the final stages (10_eco) of the release run
-release_1_1, with flat timing (make check-flat-timing), and with release
-1.0 and the development runs (runs/clock_attempt_4.rst).
+The parts are compared with the budget below at the slow corner, with flat
+timing (make check-flat-timing) on sign-off's extraction of each level's
+final stage: the engine's 10_eco of the development run rtl_fix_1 with the
+top's 11_eco of rtl_fix_2 (runs/rtl_fix_2.rst), from which the hand-off
+views are written, and with the top's 14_eco of the development run
+skew_mend (runs/skew_mend.rst), the top's final stage now, which has not
+passed sign-off.
 
-+-------------------------------------+--------+--------------+--------------+--------------+
-| Part                                | Share  | Release 1.0  | Development  | Release 1.1  |
-|                                     | (ns)   | (ns)         | runs (ns)    | (ns)         |
-+=====================================+========+==============+==============+==============+
-| top trunk, corner pin to each       | 1.7    | 1.94 to 2.18 | 1.783 to     | 1.785 to     |
-| engine pin                          |        |              | 1.793        | 1.793        |
-+-------------------------------------+--------+--------------+--------------+--------------+
-| engine, clk pin to its registers    | 2.4    | 3.70 to 4.47 | 1.476 to     | at most      |
-| and bank clock pins                 |        |              | 1.840        | 1.890        |
-|                                     |        |              | (model)      |              |
-+-------------------------------------+--------+--------------+--------------+--------------+
-| latest sink, both levels            | 5.1    | 6.880        | 4.235        | 4.557        |
-+-------------------------------------+--------+--------------+--------------+--------------+
-| spread over every clk sink          | 0.7    | 2.218        | 1.224        | 1.474        |
-+-------------------------------------+--------+--------------+--------------+--------------+
++-------------------------------------+--------+--------------+--------------+
+| Part                                | Share  | rtl_fix_2    | skew_mend    |
+|                                     | (ns)   | (ns)         | (ns)         |
++=====================================+========+==============+==============+
+| top trunk, corner pin to each       | 1.7    | 1.764 to     | 1.764 to     |
+| engine pin                          |        | 1.773        | 1.772        |
++-------------------------------------+--------+--------------+--------------+
+| engine, clk pin to its registers    | 2.4    | at most      | at most      |
+| and bank clock pins                 |        | 2.009        | 2.009        |
++-------------------------------------+--------+--------------+--------------+
+| latest sink, both levels            | 5.1    | 4.392        | 3.927        |
++-------------------------------------+--------+--------------+--------------+
+| spread over every clk sink          | 0.7    | 1.442        | 0.863        |
++-------------------------------------+--------+--------------+--------------+
+| skew on timed pairs                 | 0.7    | 1.051        | 0.584        |
++-------------------------------------+--------+--------------+--------------+
 
-The development runs' figures are those of top_local_6 and flat_local_6
-(10_eco, commit f2e8278). The insertion is met. The spread is not. In
-release 1.1 the latest sinks are the four SRAMs' clock pins and four MBIST
-registers behind a chain of buffers that the top's second ECO round
-strung (design review, row C-15); a timing session on the same stages
-that lists every sink's arrival (run flat_clk_rel11) puts the spread
-without those 27 sinks at about 0.92 ns. The next latest are top registers behind two gate clones
-in series whose X buffer is already a buf_16, and the earliest are top
-registers whose X buffer the second ECO round sized down to buf_1.
+The insertion is met in both. The spread is not: the engine alone spans
+0.713 ns, from u_eng_*/capture_a[49] (3.07 ns) to out_data[7] (3.78 ns).
+In skew_mend the latest sinks are the delay banks' capture registers under
+_74747__clone2 (3.927 ns), on a leaf net routed round the SRAMs, and the
+earliest u_mbist.bist_done[11] and engine_results (3.064 ns). In rtl_fix_2
+the latest sink was u_weight_sweep.u_spectrum_delay.dly_mem_we[0] (4.392
+ns), at the far end of such a net.
 
 
 10. Power distribution

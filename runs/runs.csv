@@ -151,3 +151,12 @@ rtl_fix_2_10_eco,2026-12-28,b026603,fdc_top,10_eco_signoff_extraction,-0.259,-0.
 rtl_fix_2,2026-12-28,3a76d4b,fdc_top,11_eco_signoff_pass_30_checks_record_renewed_at_4e52354,0.016,0.000,0.082,,0,679135
 rtl_fix_2_flat,2026-12-28,b147ec0/3a76d4b,flat,10_eco/11_eco_spread_1.442_insertion_4.392,0.016,0.000,0.081,,,
 rtl_fix_2_11_eco_first,2026-12-28,b026603,fdc_top,11_eco_stopped_by_hand_before_its_end_for_3a76d4b,,,,,,
+skew_mend_11_eco,2026-12-29,1d244e2,fdc_top,11_eco_clock_balance_8_far_loads_signoff_extraction,-0.132,-0.132,0.077,,,
+skew_mend_11_eco_reroute,2026-12-29,1d244e2,fdc_top,11_eco_trial_reroute_same_pins_same_wire_not_kept,,,,,,
+skew_mend_11_eco_repeater,2026-12-29,1d244e2,fdc_top,11_eco_trial_buf16_beside_driver_spread_1.442_setup_-0.464_not_kept,-0.464,-0.722,-0.169,,,
+skew_mend_12_eco,2026-12-29,1d244e2,fdc_top,12_eco_signoff_extraction,-0.059,-0.059,0.077,,,
+skew_mend_13_eco,2026-12-29,1d244e2,fdc_top,13_eco_signoff_extraction,-0.018,-0.018,0.077,,,
+skew_mend_14_eco_weak,2026-12-29,1d244e2,fdc_top,14_eco_trial_weak_drivers_only_not_kept,-0.031,-0.031,0.077,,,
+fdc_engine_signoff,2026-12-29,1d244e2,fdc_engine,10_eco_of_rtl_fix_1_signoff_pass_29_checks,0.143,0.000,0.081,,0,403613
+skew_mend,2026-12-29,2561fd5,fdc_top,14_eco_signoff_fail_electrical_fanout_3_clock_buffers,0.155,0.000,0.081,,0,679607
+skew_mend_flat,2026-12-29,b147ec0/2561fd5,flat,10_eco/14_eco_spread_0.863_pairs_0.584_insertion_3.927,0.143,0.000,0.081,,,

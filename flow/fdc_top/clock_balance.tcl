@@ -10,7 +10,7 @@
 # and leaf buffers, and some of its nets beside the spectrum delay banks
 # and the SRAMs come out of detailed routing with several times the wire
 # that their pins need: on 10_eco of the development run rtl_fix_2,
-# clktop_x459_net held 1,744 um, clktop_y409_net 1,479 um and
+# clktop_x459_net held 1,759 um, clktop_y409_net 1,479 um and
 # clktop_y442_net 2,064 um for loads within 260 um of their drivers, much
 # as they left the route stage. A load at the far end of such a net sees 0.2 to
 # 0.4 ns of wire and a slow edge, and every sink behind it arrives late.

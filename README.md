@@ -10,10 +10,10 @@ levels: the transform engine `fdc_engine`, hardened once and placed four
 times, and the top level `fdc_top` with the weight sweep, slicer, sequencer,
 AHB-Lite registers, test access port, memory BIST and four single-port SRAMs.
 
-![Routed top level](runs/img/fdc_top_11_eco.png)
+![Routed top level](runs/img/fdc_top_14_eco.png)
 
-The picture shows the routed top level at its final stage (11_eco of the
-development run rtl_fix_2, made at commit 3a76d4b, the engines drawn as
+The picture shows the routed top level at its final stage (14_eco of the
+development run skew_mend, made at commit 2561fd5, the engines drawn as
 their abstracts): the four engines in the north, the band with the top
 logic and its four SRAMs in the south, and the side margins that carry the
 engines' pins and clock trunks. runs/img/fdc_engine_10_eco.png shows the
@@ -26,39 +26,44 @@ the history of the runs/img folder.
 The RTL carries the mends of seven faults found by directed simulation
 at the ports (review row C-18), each with a test that failed before it.
 Both levels were laid out again with them in the development run rtl_fix_1
-(runs/rtl_fix_1.rst): the engine's stages at b147ec0, the top's at
-c3da64f. The top's local ECO rounds were then run again, with a third
-round, in the development run rtl_fix_2 (runs/rtl_fix_2.rst): 9_eco and
-10_eco at b026603, 11_eco at 3a76d4b. Both runs used the working build
-folder, not a fresh clone.
+(runs/rtl_fix_1.rst), and the top's local rounds again in rtl_fix_2
+(runs/rtl_fix_2.rst), whose top passed sign-off with a flat clock spread of
+1.442 ns. The development run skew_mend (runs/skew_mend.rst) then redid
+the top's rounds from rtl_fix_2's 10_eco with a clock balance in 11_eco
+and three more rounds (12_eco to 14_eco at 1d244e2 and 2561fd5; review row
+C-20). All runs used the working build folder, not a fresh clone.
 
 - **fdc_engine: SIGNOFF PASS** (29 checks, lock included; setup +0.143
-  ns, hold +0.081 ns) on its 10_eco in rtl_fix_1, sign-off at 95effe2,
-  with its figures renewed in runs/signoff.csv.
-- **fdc_top: SIGNOFF PASS** (30 checks, lock included; setup +0.016 ns,
-  hold +0.082 ns, worst clock pin 133.28 ps at the typical corner, DRC
-  clean in 3,853 s, LVS, IR 0.34%) on its 11_eco in rtl_fix_2, sign-off
-  at 4e52354 with --record, which renewed its figures in
-  runs/signoff.csv. The third local round puts six capture clock pins
-  that still missed setup behind one to three buf_2 each.
-- Own checks on rtl_fix_2 (make signoff-checks at 4e52354): scan shift,
-  four-state, netlist BIST, power (idle 6.0%, single-branch 76.5%, 95.6%
-  of flip-flops gated), SRAM enables, the engine model, IR and TopMetal2
-  spacing pass. Flat timing fails and is listed in `signoff/pending`:
-  insertion 4.392 ns, setup +0.016 ns and hold +0.081 ns are met, but the
-  arrival spread is 1.442 ns and the timed-pair skew 1.051 ns against
-  0.7 ns, the latest sink being a delay bank control register
-  (u_weight_sweep.u_spectrum_delay.dly_mem_we[0]).
-- Function: `make test` passes (35 passed at 7e1f2f3). Sign-off's
-  function checks pass at both levels (top mutants 26 of 30). Four top
-  survivors remain: two change only an engine clock-gate enable
-  (`make check-gate-enable` shows that those flags load nothing else),
-  one reloads the word it has just read, and one needs an inverse
-  transform's spectrum to wait in T1, which no traffic tried produced.
-- make views wrote both levels' hand-off views from these final stages
-  (the top's from 11_eco) at 7e1f2f3.
-- Not done: neither development run is a release run from a fresh clone,
-  and no release was cut from these commits.
+  ns, hold +0.081 ns) on its 10_eco of rtl_fix_1, sign-off at 1d244e2
+  with --record (figures unchanged in runs/signoff.csv).
+- **fdc_top: SIGNOFF FAIL** on its final stage, 14_eco of skew_mend
+  (sign-off at 2561fd5 with --record, which wrote its figures to
+  runs/signoff.csv): 29 checks pass (setup +0.155 ns, hold +0.081 ns,
+  worst clock pin 119.93 ps at the typical corner, DRC clean in 4,087 s,
+  LVS, IR 0.34%); the electrical check fails on the fanout of three clock
+  buffers that the clock balance loaded (clktop_x414 12, clktop_x468 10,
+  at most 8), listed in `signoff/pending`. No round has mended it yet.
+  The last top layout that passed sign-off is rtl_fix_2's 11_eco (sign-off
+  at 4e52354).
+- Flat timing on 14_eco (make check-flat-timing at 2561fd5): insertion
+  3.927 ns, skew on timed pairs 0.574 ns (setup) and 0.584 ns (hold),
+  setup +0.143 ns and hold +0.081 ns are met; the arrival spread is 0.863
+  ns against 0.7 ns (listed in `signoff/pending`), where rtl_fix_2 read
+  1.442 ns and 1.051 ns. The engine alone spans 0.713 ns.
+- The other own checks (scan shift, four-state, netlist BIST, power, SRAM
+  enables, engine model, IR, TopMetal2 spacing) were not run on 14_eco;
+  their last figures are rtl_fix_2's (make signoff-checks at 4e52354).
+- Function: `make test` passes (35 passed at 7e1f2f3); no RTL or bench
+  changed after it. Sign-off's function checks pass at both levels (top
+  mutants 26 of 30). Four top survivors remain: two change only an engine
+  clock-gate enable (`make check-gate-enable` shows that those flags load
+  nothing else), one reloads the word it has just read, and one needs an
+  inverse transform's spectrum to wait in T1, which no traffic tried
+  produced.
+- Hand-off views: make views wrote them at 7e1f2f3 from rtl_fix_2's
+  11_eco; none are written from 14_eco, which has not passed sign-off.
+- Not done: no release run from a fresh clone, and no release was cut from
+  these commits.
 
 Release 1.0 (commit 4e11b5b, runs/release_1_0.rst) remains the last
 release that passes sign-off at both levels. Release 1.1's runs
@@ -68,9 +73,10 @@ release_1_1's build folder (runs/clock_attempt_5.rst): top_mend_fix read
 an arrival spread of 0.986 ns and an insertion of 4.038 ns.
 
 The table gives each target against the figure of the development runs
-rtl_fix_1 for the engine (stages at b147ec0, sign-off at 95effe2) and
-rtl_fix_2 for the top and the flat checks (final stage at 3a76d4b,
-sign-off and own checks at 4e52354) unless a row names another run.
+rtl_fix_1 for the engine (stages at b147ec0, sign-off at 95effe2 and
+1d244e2), skew_mend for the top's layout, sign-off and flat timing (final
+stage 14_eco at 2561fd5), and rtl_fix_2 for the own checks that were not
+run on 14_eco (top at 3a76d4b, checks at 4e52354), as each row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -80,19 +86,19 @@ sign-off and own checks at 4e52354) unless a row names another run.
 | Engine placed setup WNS, slow, 5% OCV | -0.375 ns | -0.020 ns in the flow's report (TNS -0.036 ns), placed without timing weights after RSZ-2008 | rtl_fix_1, 3_place |
 | Top placed setup WNS, func, slow, 5% OCV | -0.375 ns | -0.602 ns in the flow's report (TNS -11.634 ns), open at placement (review row C-13) | rtl_fix_1, 3_place |
 | Engine setup / hold after routing, all modes and corners | 0 ns | +0.143 ns / +0.081 ns | rtl_fix_1, SIGNOFF PASS |
-| Top setup / hold after routing, all modes and corners | 0 ns | +0.016 ns (slow) / +0.082 ns (fast) | rtl_fix_2, SIGNOFF PASS |
-| Clock pin slew, typical corner | 150 ps | engine 117.72 ps; top 133.28 ps | engine rtl_fix_1; top rtl_fix_2 |
-| Signal slew and load, every mode and corner | the cells' limits | within them at both levels | rtl_fix_1 and rtl_fix_2, sign-off's electrical check |
-| Port skew at the clk port registers | 0.5 ns | engine 0.348 ns; top 0.210 ns | engine rtl_fix_1; top rtl_fix_2 |
-| Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 4.392 ns slow, met (latest u_weight_sweep.u_spectrum_delay.dly_mem_we[0]'s clock pin) | rtl_fix_2, `make check-flat-timing` |
-| Skew across the hierarchy (flat) | 0.7 ns | 1.442 ns arrival spread and 1.051 ns on timed pairs (slow; fast 0.805 ns and 0.642 ns), open, the worst pair from u_rst_sweep.held to dly_mem_we[0]; across the engines' boundary 0.544 ns | same |
+| Top setup / hold after routing, all modes and corners | 0 ns | +0.155 ns (slow) / +0.081 ns (fast) | skew_mend, top sign-off (FAIL on electrical fanout only) |
+| Clock pin slew, typical corner | 150 ps | engine 117.72 ps; top 119.93 ps | engine rtl_fix_1; top skew_mend |
+| Signal slew, load and fanout, every mode and corner | the cells' limits, fanout 8 | within them in the engine; top within slew and load, fanout 12 and 10 at two clock buffers, open | engine rtl_fix_1; top skew_mend, sign-off's electrical check |
+| Port skew at the clk port registers | 0.5 ns | engine 0.348 ns; top 0.115 ns | engine rtl_fix_1; top skew_mend |
+| Insertion delay, clk pin to every register and SRAM (flat) | 5.1 ns | 3.927 ns slow, met (latest the delay banks' capture registers u_weight_sweep.u_spectrum_delay.captured[0][128] to [139]) | skew_mend, `make check-flat-timing` at 2561fd5 |
+| Skew across the hierarchy (flat) | 0.7 ns | arrival spread 0.863 ns (slow), open; timed pairs 0.584 ns, met; fast spread 0.450 ns; across the engines' boundary 0.430 ns (rtl_fix_2: 1.442 ns and 1.051 ns) | same |
 | Engine timing model against flat timing, every engine pin | 0.05 ns optimistic, 0.15 ns pessimistic | 0.017 ns pessimistic (setup in) to 0.018 ns optimistic (setup out), func, shift and mbist | rtl_fix_2, `make check-engine-model` |
 | Static IR drop, engine share at full load | 0.6% | 0.052% (0.627 mV) | rtl_fix_1, engine sign-off |
 | Static IR drop, top share at full load | 1.0% | 0.34% VSS (4.05 mV), 0.29% VDD (3.53 mV) | rtl_fix_2, top sign-off's IR check and `make check-ir` |
 | Idle and single-branch standard-cell power | 15%, 80% of full load | 6.0% and 76.5% (165.5 mW of standard cells at full load, typical corner) | rtl_fix_2, `make check-power` |
 | Flip-flops behind a clock gate | 90% | 95.6% (flat share, `make check-clock-gates` within check-power) | same |
-| DRC | clean | engine 0 (593 s); top 0 (3,853 s) | engine rtl_fix_1; top rtl_fix_2 |
-| LVS | clean | engine pass; top pass | engine rtl_fix_1; top rtl_fix_2 |
+| DRC | clean | engine 0 (593 s); top 0 (4,087 s) | engine rtl_fix_1; top skew_mend |
+| LVS | clean | engine pass; top pass | engine rtl_fix_1; top skew_mend |
 | TopMetal2 spacing (TM2.bR) on the top's GDS | 5 um | 0 violations, closest 5.3 um | rtl_fix_2, `make check-tm2` |
 | No SRAM enabled in idle, none of u_eng_xb's banks in single-branch | 0 cycles | 0 on all 20 SRAMs in idle, 0 on u_eng_xb's four banks in single-branch | rtl_fix_2, `make check-sram-enable` |
 | Die area (outline at RTL freeze) | engine 1,110,418 um2, top 9,880,461 um2 | 1,480.32 x 750.12 um and 3,849.60 x 2,566.62 um, at the goal | release_1_1b |
@@ -110,8 +116,9 @@ How the engine came to route and close is in runs/closure_3.rst, the
 clock structure in runs/clock_attempt_4.rst and runs/clock_attempt_5.rst,
 the release runs in runs/release_1_0.rst, runs/release_1_1.rst and
 runs/release_1_1b.rst, the layout with the seven fault mends in
-runs/rtl_fix_1.rst and runs/rtl_fix_2.rst, and the changes after RTL
-freeze in rows C-1 to C-19 of doc/design_review.rst. Open items, each with its cause, are
+runs/rtl_fix_1.rst and runs/rtl_fix_2.rst, the clock balance in
+runs/skew_mend.rst, and the changes after RTL freeze in rows C-1 to C-20
+of doc/design_review.rst. Open items, each with its cause, are
 listed in `signoff/pending`; release_1_1's figures are in its record.
 
 CI (`.ci/run`, empty HOME, fresh clone) passed on 77aca37, 82ac8c5,
