@@ -629,16 +629,26 @@ testbench must accept either.
 | Case                           | Outcome                                                                |
 +================================+========================================================================+
 | host weight access against a   | The sweep has the weight bank. With S the clk cycle of sw_start (T+601 |
-| sweep                          | of the block in steady state), an access whose address phase falls in  |
-|                                | cycle S-6 or earlier is served before that sweep, and one in S-5 or    |
-|                                | S-4 may be served before or after it. An access whose address phase    |
-|                                | falls in the last data cycle of another crossing access reaches the    |
-|                                | clk domain later, once that access's handshake has returned to idle:   |
-|                                | it is served before the sweep from S-12 or earlier, and may be served  |
-|                                | before or after it from S-11 to S-7. A later access waits until the    |
-|                                | sweep has ended. A sweep is never delayed, because a host access uses  |
-|                                | the port for one cycle and the sweep's first weight read comes seven   |
-|                                | cycles after sw_start.                                                 |
+| sweep                          | of the block in steady state), hclk at 100 MHz and each two-flop       |
+|                                | synchronizer allowed one cycle more than its nominal two, an access    |
+|                                | whose address phase is taken at an hclk edge in clk cycle B or earlier |
+|                                | is served before that sweep, one taken from B+1 to A-1 before or after |
+|                                | it, and one taken from A on after it. A new request is issued only     |
+|                                | once the previous crossing access's handshake has returned to idle, so |
+|                                | B and A depend on d, the number of hclk cycles from that access's last |
+|                                | data cycle to the address phase (0 back to back, one more if it ended  |
+|                                | with ERROR after its request had crossed):                             |
+|                                |                                                                        |
+|                                | - d = 0: B = S-12, A = S-7                                             |
+|                                | - d = 1: B = S-11, A = S-6                                             |
+|                                | - d = 2: B = S-10, A = S-4                                             |
+|                                | - d = 3: B = S-8, A = S-3                                              |
+|                                | - d = 4: B = S-7, A = S-3                                              |
+|                                | - d = 5 or more, or no crossing access before: B = S-6, A = S-3        |
+|                                |                                                                        |
+|                                | A sweep is never delayed, because a host access uses the port for one  |
+|                                | cycle and the sweep's first weight read comes seven cycles after       |
+|                                | sw_start.                                                              |
 +--------------------------------+------------------------------------------------------------------------+
 | host write and then read of    | Served in order, and the read returns the written value. In a running  |
 | the same bin                   | state a sweep can update the bin between the two accesses.             |
