@@ -240,47 +240,47 @@ the engine's Liberty model, setup at the slow corner and hold at the fast
 one. It fails where the model is more than 0.05 ns optimistic or more than
 0.15 ns pessimistic on a pin, or has no path where flat timing has one.
 The differences below are model slack minus flat slack, so a positive
-value is optimistic, on the final stages (10_eco) of the release run
-release_1_1 with the engine views that its own flow wrote, as make
-signoff runs the check. Pins with no path in either view (24 to 32 inputs
-and up to 8 outputs per mode, such as test controls held constant) are
-counted apart; no pin has a path in the model only.
+value is optimistic, on the stages from which the hand-off views are
+written (the engine's 10_eco of the run rtl_fix_1, the top's 14_eco of
+the run fanout_mend), with the engine views that the top's flow reads, as
+make signoff runs the check (make check-engine-model at 8e3847a). Pins
+with no path in either view (24 to 32 inputs and up to 8 outputs per mode,
+such as test controls held constant) are counted apart; no pin has a path
+in the model only.
 
 +--------------+-------+---------+-------+----------+----------+----------+
 | Modes        | Check | Pins    | Timed | Min (ns) | Median   | Max (ns) |
 |              |       |         |       |          | (ns)     |          |
 +==============+=======+=========+=======+==========+==========+==========+
-| func, mbist  | setup | inputs  | 216   | -0.017   | -0.014   | -0.010   |
+| func, mbist  | setup | inputs  | 216   | -0.017   | -0.014   | -0.012   |
 +--------------+-------+---------+-------+----------+----------+----------+
-| func, mbist  | setup | outputs | 196   | 0.005    | 0.015    | 0.017    |
+| func, mbist  | setup | outputs | 196   | -0.002   | 0.013    | 0.018    |
 +--------------+-------+---------+-------+----------+----------+----------+
-| func, mbist  | hold  | inputs  | 224   | 0.004    | 0.004    | 0.006    |
+| func, mbist  | hold  | inputs  | 224   | 0.004    | 0.004    | 0.007    |
 +--------------+-------+---------+-------+----------+----------+----------+
-| func, mbist  | hold  | outputs | 204   | -0.005   | -0.004   | -0.002   |
+| func, mbist  | hold  | outputs | 204   | -0.005   | -0.004   | 0.001    |
 +--------------+-------+---------+-------+----------+----------+----------+
-| shift        | setup | inputs  | 220   | -0.017   | -0.014   | -0.010   |
+| shift        | setup | inputs  | 220   | -0.017   | -0.014   | -0.012   |
 +--------------+-------+---------+-------+----------+----------+----------+
-| shift        | setup | outputs | 204   | 0.005    | 0.015    | 0.017    |
+| shift        | setup | outputs | 204   | -0.002   | 0.013    | 0.018    |
 +--------------+-------+---------+-------+----------+----------+----------+
-| shift        | hold  | inputs  | 220   | 0.004    | 0.004    | 0.006    |
+| shift        | hold  | inputs  | 220   | 0.004    | 0.004    | 0.007    |
 +--------------+-------+---------+-------+----------+----------+----------+
-| shift        | hold  | outputs | 204   | -0.005   | -0.004   | -0.002   |
+| shift        | hold  | outputs | 204   | -0.005   | -0.004   | 0.001    |
 +--------------+-------+---------+-------+----------+----------+----------+
 
-The most optimistic pins are u_eng_xb/bist_fail[1] on setup out of the
-engine (0.017 ns) and u_eng_xb/out_en on hold into it (0.006 ns); the most
-pessimistic is u_eng_ifft/out_addr[2] on setup into it (0.017 ns). On
+The most optimistic pins are u_eng_xa/ctl_busy on setup out of the
+engine (0.018 ns) and u_eng_xb/out_en on hold into it (0.007 ns); the most
+pessimistic is u_eng_xb/bist_start on setup into it (0.017 ns). On
 release 1.0's final stages with the views written again by the same flow
 (run engine_model_fix) the bounds were -0.028 to +0.027 ns.
 
-The top's sign-off in the release run reads this model. Its slack check
-fails on paths that do not cross an engine pin: setup -0.769 ns on 117
-endpoints from u_sram_weight's read data to the MBIST capture and weight
-registers, and hold -0.051 ns at u_mbist.bist_fail[3] at the fast corner,
-both behind the clock sink mend's chain of the top's second ECO round
-(design review, row C-15). Flat timing of the same stages reads the same
-two figures, and across the engine pins setup +0.698 ns and hold
-+0.329 ns.
+The top's sign-off reads this model and passes on the top's 14_eco
+(run fanout_mend: setup +0.145 ns, hold +0.082 ns). Flat timing of the
+same stages (make check-flat-timing) reads setup +0.143 ns and hold
++0.081 ns, and the check above reads across the engine pins setup
++0.322 ns at u_eng_xa/out_data[22] and hold +0.340 ns at
+u_eng_ifft/ctl_done.
 
 The remaining 0.01 to 0.02 ns comes from the ideal clock edge that the model
 assumes at its clk pin, where the top's tree delivers about 0.045 ns of

@@ -174,6 +174,24 @@ check-power             pass     idle 6.0%, single branch 76.5%, 165.6 mW of
                                  standard cells at full load; 95.6% gated
 ======================  =======  ==============================================
 
+Excerpt of check-engine-model's summary (differences are model slack
+minus flat slack in ns; shift and mbist give the same bounds, shift with
+220 timed inputs and 204 outputs on setup, 220 inputs on hold):
+
+::
+
+    mode   check  direction  pins  timed      min   median      max  most optimistic pin (flat, model)
+    func   setup  input       248    216   -0.017   -0.014   -0.012  u_eng_ifft/in_addr[5] (5.513, 5.501)
+    func   setup  output      204    196   -0.002    0.013    0.018  u_eng_xa/ctl_busy (1.761, 1.779)
+    func   hold   input       248    224    0.004    0.004    0.007  u_eng_xb/out_en (0.810, 0.818)
+    func   hold   output      204    204   -0.005   -0.004    0.001  u_eng_err/ctl_overrun (1.116, 1.117)
+    engine model: PASS
+
+The check's per-pin table gives the smallest flat slack across the engine
+pins: setup +0.322 ns at u_eng_xa/out_data[22] (func and mbist, slow) and
+hold +0.340 ns at u_eng_ifft/ctl_done (fast, every mode). The most
+pessimistic pin is u_eng_xb/bist_start (setup into the engine, -0.017 ns).
+
 make views wrote the hand-off views of both levels from the engine's
 10_eco and the top's 14_eco at 8e3847a. The layout picture is
 runs/img/fdc_top_14_eco.png.
